@@ -1,0 +1,49 @@
+{
+  "top": "txlin",
+  "files": [
+    "rtl/txlin_pkg.sv",
+    "rtl/txlin_sync.sv",
+    "rtl/txlin_reset_sync.sv",
+    "rtl/txlin_clock_gate.sv",
+    "rtl/txlin_clock_mux.sv",
+    "rtl/txlin_clock_ctrl.sv",
+    "rtl/txlin_handshake.sv",
+    "rtl/txlin_knot_ram.sv",
+    "rtl/txlin_sample.sv",
+    "rtl/txlin_input.sv",
+    "rtl/txlin_core_config.sv",
+    "rtl/txlin_knot_bypass.sv",
+    "rtl/txlin_capture.sv",
+    "rtl/txlin_engine.sv",
+    "rtl/txlin_ring_node.sv",
+    "rtl/txlin.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk_core",  "period_ns": 0.9035, "target_ns": 0.9035},
+    {"port": "clk_mon",   "period_ns": 4.0,    "target_ns": 4.0},
+    {"port": "clk_ring",  "period_ns": 10.0,   "target_ns": 10.0},
+    {"port": "clk_shift", "period_ns": null,   "target_ns": 10.0}
+  ],
+  "reset": {"port": "rst_core_n", "active": "low", "sync": true},
+  "more_resets": [
+    {"port": "rst_mon_n",  "active": "low", "sync": true},
+    {"port": "rst_ring_n", "active": "low", "sync": true}
+  ],
+  "bench": {
+    "top": "txlin_tb",
+    "files": ["tb/fakeregfile_32x46.sv", "tb/txlin_tb.sv"],
+    "inc": ["tb"],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/txlin_model.py",
+  "macros": ["fakeregfile_32x46"],
+  "platform": "asap7",
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/txlin_flow.sdc"]},
+  "goal": {"figure": "bench_symbols_per_cycle", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,427 @@
+==========================================
+TXLIN transmit linearizer: specification
+==========================================
+
+1 Design
+========
+
+TXLIN pre-distorts the transmit signal of one 26.5625 GBd PAM4 lane of a
+400G-LR8 module DSP for its electro-absorption modulator (EAM) and driver.
+Every cycle of the 1,106.77 MHz core clock (period 903.5 ps) it takes 24
+PAM4 symbols from the lane mapper and returns 24 8-bit DAC codes to the
+serializer, with no back-pressure. Each sample passes a 3-tap pre-filter, a
+temperature offset, a 64-segment piecewise-linear inverse of the EAM curve
+and a post-filter. An adaptation engine on the monitor clock compares the
+monitor ADC's samples of the optical output with the ideal levels and steps
+the curve. A management ring node holds the configuration.
+
+The block is one flat level, ``txlin``, built in ASAP7 with about 50,000
+instances and 24 two-port SRAM macros (``fakeregfile_32x46``). The DSP
+places eight copies at a fixed pitch, so the block is handed off as a
+hardened macro.
+
+2 Units
+=======
+
+The units are listed below. Clock gates, clock muxes, synchronizers and the
+SRAM are used only through their wrappers.
+
+=====================  ==============================  ==========================================================
+Module                 Clock                           Contents
+=====================  ==============================  ==========================================================
+``txlin_sample`` x24   clk_core, gated                 pre-filter, bias, knot address, knot RAM, bypass select,
+                                                       interpolation, post-filter, rounding, DAC code register
+``txlin_knot_ram``     read clk_core, write clk_mon    one ``fakeregfile_32x46``
+``txlin_input``        clk_core, free                  port registers, history, valid pipeline, root gate enable
+``txlin_core_config``  clk_core, free                  core configuration copy, precomputed pre-filter terms
+``txlin_knot_bypass``  clk_core, free                  copy of the knot word being broadcast
+``txlin_capture``      clk_core, free                  trigger timer, sample select, capture record
+``txlin_engine``       clk_mon                         pairing, error, sums, step, master knot copy, broadcast
+``txlin_ring_node``    clk_ring                        frame forwarding, registers, temperature table
+``txlin_clock_ctrl``   all                             scan clock muxes, root gate, reset synchronizers
+``txlin_handshake``    two domains                     four-phase crossing of a held word
+=====================  ==============================  ==========================================================
+
+The number of post-filter taps is the parameter ``POST_TAPS`` (1 to 3). It
+is set from the first synthesis to bring the block nearest 50,000
+instances. The throughput stays 24 symbols per cycle at every setting.
+
+3 Datapath
+==========
+
+3.1 Formats
+-----------
+
+Sample 0 is the earliest symbol of a cycle and occupies ``sym_data[1:0]``.
+A symbol is a level index *l* from 0 to 3, for the levels -3, -1, +1 and +3.
+
+Pre-filter
+   y = T(c0, L[n]) + T(c1, L[n-1]) + T(c2, L[n-2]), with T(c, l) = (2l - 3)·c
+   and signed 10-bit coefficients. y is 14 bits signed. The four values of
+   each T are precomputed in the core configuration copy, and each term is a
+   selection among them.
+
+Bias
+   v = sat(2048 + y + b) to 0..4095, with b the signed 12-bit entry of the
+   temperature table at the current temperature index.
+
+Spline
+   The word address is v[11:7], the half v[6] and the fraction f = v[5:0].
+   Word w holds segment 2w in bits 22:0 and segment 2w+1 in bits 45:23. A
+   segment holds its base (unsigned 12 bits) in bits 22:11 and its slope
+   (signed 11 bits) in bits 10:0.
+   s = sat(base + ((slope·f) >>> 6)) to 0..4095, where the product is
+   17 bits signed and >>> is an arithmetic shift.
+
+Post-filter
+   z = d0·s[n] + d1·s[n-1] (+ d2·s[n-2] at three taps), with signed 10-bit
+   coefficients of 8 fraction bits. Each product is 22 bits signed and the
+   sum is 22 + ceil(log2 POST_TAPS) bits. The code is
+   sat((z + 2048) >>> 12) to 0..255, which rounds halves upward.
+
+Sample i takes L[n-1] and L[n-2] from samples i-1 and i-2. Sample 0 takes
+them from samples 23 and 22 of the previous cycle, and sample 1 takes
+L[n-2] from sample 23 of the previous cycle. The post-filter takes s[n-1]
+and s[n-2] in the same way.
+
+3.2 History after an invalid cycle
+----------------------------------
+
+A predecessor that belongs to a cycle whose valid bit was low counts as
+the level zero. Its pre-filter term is 0, and its spline value is 2048 at
+the post-filter. This fixes the first valid codes after idle, after
+``sym_valid`` gaps and after reset, whatever the port carried during the
+invalid cycles and whatever the gated registers held.
+
+3.3 Pipeline
+------------
+
+Edge E0 is the core clock edge at which the input registers take a symbol.
+The stages are given in the table below.
+
+====  ==================================================  ==============================================
+Edge  Register loaded                                     Logic before it
+====  ==================================================  ==============================================
+E0    input registers, valid (free branch)                qualification of valid
+E1    pre-filter sum y, 14 bits                           three term selects, three-input add
+E2    knot address, half and fraction (v, 12 bits)        y + b + 2048, saturation
+E3    RAM address (inside the macro), half and fraction,  wire to the macro, bypass address compare
+      bypass hit
+E4    segment: base, slope, fraction (29 bits)            RAM read, half select, bypass select
+E5    spline value s, 12 bits                             11 x 6 product, add, saturation
+E6    post-filter products, ``POST_TAPS`` x 22 bits       12 x 10 products
+E7    DAC code register (east edge), ``dac_valid``        final add, rounding, saturation
+====  ==================================================  ==============================================
+
+A symbol taken at E0 leaves as a DAC code after E7, a latency of 7 core
+cycles against the limit of 12. The valid bit is taken at E0 as
+``sym_valid`` and not ``sym_idle``, qualified by the configuration-loaded
+flag and the synchronized table-ready flag, and follows the data to
+``dac_valid`` on the free branch. Every DAC code register loads 0 when the
+valid bit beside it is low, so ``dac_code`` is 0 in every cycle in which
+``dac_valid`` is low.
+
+4 Knot memory
+=============
+
+Each sample has its own ``fakeregfile_32x46`` (6.08 x 16.8 um, 152 signal
+pins on the west edge on M4, 218 ps clock to output, 50 ps setup and hold,
+a typical view only). The read enable and write mask are tied high. Reads
+use the gated core clock and writes the monitor clock. The engine writes
+one word at a time, the same word to all 24 macros.
+
+A read that meets a write of the same word inside the macro's window
+returns an undefined word, so the datapath never uses such a read. Before
+the engine writes word w, it passes w and the new word to the core by
+handshake (section 6). The knot bypass holds this copy until the next word
+replaces it. At E3 each sample compares its address with the bypass
+address, and at E4 it takes the segment from the copy instead of the macro
+on a hit. The copy arrives at least two monitor cycles before the write,
+and is replaced at least one monitor cycle after it, so every read during
+a broadcast returns either the old word (before the copy arrived) or the
+new one, and once a sample has read the new word it never reads the old one
+again.
+
+The default curve is the identity, with segment k at base 64k and slope
+64, so that s = v.
+
+5 Clocks, resets and modes
+==========================
+
+5.1 Clocks
+----------
+
+The clocks are listed below. SDC clock names are the port names.
+
+==========  ====  =========  ==================  ================  ============================
+Clock       Edge  Period     Setup uncertainty   Hold uncertainty  Drives
+==========  ====  =========  ==================  ================  ============================
+clk_core    west  0.9035 ns  27 ps               10 ps             datapath, RAM reads, capture
+clk_mon     south 4.0 ns     120 ps              10 ps             engine, RAM writes
+clk_ring    north 10.0 ns    300 ps              10 ps             ring node
+clk_shift   south 10.0 ns    300 ps              10 ps             every register, shift only
+==========  ====  =========  ==================  ================  ============================
+
+Each functional clock enters a scan mux (``txlin_clock_mux``) that passes
+clk_shift when ``scan_mode`` is high. clk_core then splits into a gated
+branch, behind the root gate, and a free branch. The gated branch drives
+the 24 samples and the RAM read clocks. The free branch drives the input
+stage, valid pipeline, capture and trigger, the core configuration copy,
+the knot bypass, the synchronizers and the gate's enable logic. The free
+branch gets buffers at its root after the tree is built, so that the two
+branches are matched within 30 ps at every corner.
+
+The root gate opens for the edge E1 of the first input registered with
+``sym_idle`` low, and closes once eight consecutive inputs with
+``sym_idle`` high have been registered, which covers E1 to E7 of the last
+symbol and one edge that loads invalid codes. clk_mon's engine registers
+sit behind enable gates, one for each segment's sums and one for each word
+of the master copy. Every gate's enable is ORed with its domain's
+synchronized reset, and the test enable of every gate is ``scan_en``.
+
+5.2 Resets
+----------
+
+Each domain has its own active-low reset port, synchronized by two stages
+in its domain and applied synchronously. When ``rst_X_n`` rises at least
+100 ps before a rising edge of the domain's clock, that edge and the next
+are the synchronizer's, and the third is the first at which the domain's
+logic works. The minimum lengths below cover the synchronizer, the gate's
+latch and the clearing edge in the domain itself, and then the other side
+of each handshake that the reset cuts, which must see the request or
+acknowledge fall (three cycles of that side's clock).
+
+==============  =================================================  ===========================  =======
+Reset           Own domain                                         Slowest other side            Minimum
+==============  =================================================  ===========================  =======
+``rst_core_n``  4 core cycles (3.6 ns)                             ring, 3 cycles (30 ns)       40 ns
+``rst_mon_n``   4 monitor cycles (16 ns)                           ring, 3 cycles (30 ns)       50 ns
+``rst_ring_n``  3 ring cycles (30 ns)                              monitor, 3 cycles (12 ns)    50 ns
+==============  =================================================  ===========================  =======
+
+A core reset alone clears the valid pipeline, the DAC codes, the
+configuration-loaded flag, the knot bypass copy, the capture state and the
+trigger. ``dac_valid`` stays low until the next ring handshake has
+refilled the configuration copy. The capture unit sends no trigger for
+512 core cycles after the reset ends (section 7.3).
+
+A monitor reset alone clears the engine: sums, block count, pairing
+registers and table ready. It restores the default curve in the master
+copy, and four monitor cycles after the reset ends starts rewriting all 32
+words of every RAM. Table ready rises when the rewrite is complete, and
+until then every code is invalid. Strobes are ignored for 80 monitor
+cycles after the reset ends.
+
+A ring reset alone restores the register defaults, which reach the core
+and the engine within 200 ns of the reset's end. Frames that begin during
+the reset are dropped.
+
+No port accepts a transfer while the logic behind it is in reset:
+symbols are taken as invalid, strobes are ignored and frames are dropped.
+
+5.3 Modes
+---------
+
+There are two modes. ``func`` has ``scan_mode`` and ``scan_en`` low.
+``shift`` has both high: every register is clocked by clk_shift through
+the three scan muxes, every clock gate is open and the 16 scan chains
+shift. Each mode has its own SDC for sign-off. The flow uses one merged SDC
+with ``scan_mode`` and ``scan_en`` left free, so that shift paths get hold
+repair.
+
+6 Crossings
+===========
+
+The crossings are listed below. Every multi-bit crossing uses
+``txlin_handshake``, whose held word stays stable from request to
+acknowledge.
+
+=============  =======  ==================================================  =================================
+From           To       Content                                             Scheme
+=============  =======  ==================================================  =================================
+ring           core     coefficients, bias, trigger interval, sample        handshake, repeated
+ring           monitor  adaptation enable, step sizes, knot select          handshake, repeated
+monitor        ring     temperature index, table ready, blocks, knot        handshake, repeated
+core           monitor  capture record                                      handshake, one outstanding
+monitor        core     knot word and address ahead of its write            handshake, one word at a time
+monitor        core     table ready                                         two-stage synchronizer
+monitor        core     knot words in the RAMs                              two-port RAM with bypass
+reset ports    each     reset                                               reset synchronizer
+=============  =======  ==================================================  =================================
+
+The handshake is four-phase. The sender loads its held word and raises
+the request only while its synchronized acknowledge is low. The receiver
+takes the held word when its synchronized request is high and its
+acknowledge low, and raises the acknowledge when its consumer accepts the
+word. It lowers the acknowledge when the request has fallen. A transfer
+cut by the receiver's reset is taken again after the reset, because the
+request is still high. A transfer cut by the sender's reset is either
+delivered once or not at all. Every consumer tolerates both outcomes:
+configuration and status are repeated, a lost or repeated record is
+discarded by the engine's time-outs (section 7.4), and a lost knot word
+occurs only during a monitor reset, whose rewrite replaces it.
+
+7 Adaptation
+============
+
+7.1 Capture and trigger
+-----------------------
+
+The capture unit raises ``adc_trigger`` for 8 core cycles. In the cycle
+in which it rises, the DAC code of the programmed sample position leaves
+the block, and the unit records for that code its window of symbols
+L[n-1-POST_TAPS] to L[n] (the symbols that formed it), its spline position
+v, and its valid bit (the D input of the ``dac_valid`` register). The
+record is sent to the engine. A trigger fires in the first cycle in which
+at least the programmed interval of core cycles has passed since the
+last trigger, the previous record has been acknowledged, the start-up
+hold-off has ended and the handshake is ready. Triggers fire whether or
+not adaptation is enabled or the lane is idle, so that the temperature
+index keeps moving.
+
+7.2 Pairing
+-----------
+
+The engine holds one record and one strobe, and pairs them in whichever
+order they arrive. A strobe is ``mon_strobe`` high for one monitor cycle;
+``mon_code`` and ``mon_temp`` are taken in that cycle. Every strobe that is
+taken sets the temperature index to ``mon_temp[9:6]``. A strobe that
+arrives while another is held replaces it.
+
+When a record and a strobe are both held they are paired. If the record's
+valid bit is set and adaptation is enabled, the error
+
+   e = mon_code - I[L[n]], with I = 512, 1536, 2560, 3584
+
+is added to the error sum of segment v[11:6], and e·f to its slope sum,
+where f = v[5:0]. Both are cleared from the holding registers. The record
+is acknowledged at once, except the 32nd accepted record of a block, which
+is acknowledged after its broadcast. A record that fails either test
+updates only the temperature.
+
+The error sums are 18 bits signed and the slope sums 24 bits signed, wide
+enough for 32 records of the largest error.
+
+7.3 Step and broadcast
+----------------------
+
+After 32 accepted records, the engine steps every segment and broadcasts
+the 32 words, in order from word 0. For each segment,
+
+   base' = sat(base - (E >>> step_base)) to 0..4095
+
+   slope' = sat(slope - (F >>> step_slope)) to -1024..1023
+
+with E and F the segment's sums and the shifts from the ring's STEP
+register. The sums are cleared as their word is stepped. Each word is first
+passed to the knot bypass by handshake. At the first rising edge of clk_mon
+after the handshake completes, the broadcast register, which is clocked on
+the falling edge of clk_mon, offers the word to all 24 RAMs, and the next
+rising edge writes it. The next word is offered to the bypass no earlier
+than that write. When word 31 is written, the block count is incremented
+and the 32nd record is acknowledged.
+
+After a core reset, the capture unit waits 512 core cycles (463 ns) before
+its first trigger, so that a strobe of a trigger sent before the reset has
+arrived and has been discarded (at most 256 ns plus 16 monitor cycles),
+and a record held by the engine has been paired or has timed out (at most
+96 monitor cycles, 384 ns).
+
+7.4 Time-outs
+-------------
+
+The integration notes bound the ADC's latency (section 12). The engine
+discards what cannot be paired:
+
+=====================================  ==================  =========================================
+Case                                   Limit               Outcome
+=====================================  ==================  =========================================
+strobe held with no record             16 monitor cycles   strobe discarded
+record held with no strobe             96 monitor cycles   record discarded and acknowledged
+strobe within 80 cycles after reset    80 monitor cycles   strobe ignored, temperature not updated
+=====================================  ==================  =========================================
+
+The 16-cycle limit exceeds the record crossing (at most 6 monitor
+cycles), and the 96-cycle limit exceeds the ADC bound of 64 monitor cycles
+plus the crossing.
+
+8 Ring node
+===========
+
+The node forwards 4-byte frames with a latency of 4 ring cycles. A frame
+carries a reply bit and a hop count. A command frame (reply bit low) with a
+hop count above zero is forwarded with the count decremented. A command
+frame with a hop count of zero is taken: the node executes it and forwards
+a reply frame in its place. A reply frame is forwarded unchanged by every
+node, so that it reaches the manager whatever the position of the node that
+sent it. The node therefore needs no address strap. The frame format and
+register map are given in the interface description.
+
+Configuration is sent to the core and the engine continuously, and status
+is received continuously. A register write takes effect in the core and
+the engine within 200 ns of the frame's last byte. Status and knot
+readback are at most 200 ns older than the read.
+
+9 Floorplan and power
+=====================
+
+The core is a 2:1 rectangle, long side east-west, sized at 52% utilization
+from the synthesized area. The RAMs stand in two rows of twelve, flush
+with the north and south core edges, in six facing pairs per row (MY on
+the left, R0 on the right) whose pin edges face a shared channel of about
+19.5 um. Samples 0 to 11 use the south row and 12 to 23 the north row, in
+order from west to east. The engine sits above the middle of the south
+row, near the monitor pins, and the ring node below the middle of the north
+row.
+
+The pins are placed by edge as listed below. West and east pins use M4
+and M6, north and south pins M5 and M7.
+
+=====  ================================================================================
+Edge   Pins
+=====  ================================================================================
+west   sym_data[47:0], sym_valid, sym_idle, clk_core, rst_core_n, scan_in[15:0]
+east   dac_code[191:0] (sample 0 southmost), dac_valid, scan_out[15:0]
+south  mon_code[11:0], mon_temp[9:0], mon_strobe, clk_mon, rst_mon_n, adc_trigger,
+       clk_shift, scan_en, scan_mode
+north  ring_in_data[7:0], ring_in_frame, ring_out_data[7:0], ring_out_frame,
+       clk_ring, rst_ring_n
+=====  ================================================================================
+
+Signals route on M1 to M7. M8 and M9 carry power only. The grid is sized
+for about 4.8 W/mm2 against a static drop of at most 3% per rail (21 mV at
+0.7 V), shared as about 1.5% in the M8 and M9 mesh, 1% in the M5 to M7
+straps and vias and 0.5% in the rails.
+
+10 Scan
+=======
+
+Sixteen chains, balanced within 5% of their length, run from
+``scan_in`` on the west edge to ``scan_out`` on the east. Flops are swapped
+for SDFH (SDFL for falling-edge flops) and stitched by placement after
+global placement. A lockup latch is placed wherever a chain passes between
+clock domains or between the gated and free core branches. Falling-edge
+flops head their chains. SDFH has only QN, so each stage inverts.
+
+11 Budgets
+==========
+
+After 27 ps of uncertainty, the scan flop's clock to QN (about 80 ps) and
+setup (about 25 ps), and 5% OCV, about 720 ps of logic and wire remain per
+core cycle. Hold buffers and delay cells must stay under 10% of the
+standard-cell area. The idle standard-cell power must be at most 15% of
+the sustained workload's. SLVT is used for the clk_core tree, its mux and
+its root gate, and on critical paths, up to 25% of instances.
+
+12 Integration notes
+====================
+
+- Each rising edge of ``adc_trigger`` must produce exactly one
+  ``mon_strobe``, within 64 clk_mon cycles (256 ns). The analog delay from
+  DAC to ADC is the DSP's calibration.
+- The ring manager removes reply frames (reply bit set) from the ring.
+- The static IR analysis assumes one micro-bump per rail at a 50 um pitch,
+  each a 16 um pad on the M9 straps.
+- Register writes take effect within 200 ns; configuration changes in
+  mid-traffic apply at a cycle boundary, and the codes of the following
+  8 cycles may mix the old and new coefficients.

@@ -84,7 +84,7 @@ when its fourth byte arrives:
 A frame of fewer than four bytes is forwarded unchanged and not acted on.
 Bytes after the fourth are forwarded unchanged. A frame whose first byte
 arrives while the node is in reset, or before, is dropped: none of its
-bytes is forwarded. Between forwarded frames, ``ring_out_data`` is 0.
+bytes is forwarded, up to the cycle in which ``ring_in_frame`` falls. Between forwarded frames, ``ring_out_data`` is 0.
 
 3 Registers
 ===========
@@ -92,6 +92,8 @@ bytes is forwarded. Between forwarded frames, ``ring_out_data`` is 0.
 The registers are 16 bits wide and listed below. Signed fields read back
 sign-extended to 16 bits and unsigned fields zero-extended. Writes to
 read-only or unused addresses are ignored, and unused addresses read 0.
+INTERVAL and CAPTURE read back the value written, before the limits that
+their functions apply.
 Post-filter coefficients of taps at or beyond ``POST_TAPS`` read 0 and
 ignore writes.
 

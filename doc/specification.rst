@@ -206,7 +206,7 @@ refilled the configuration copy. The capture unit sends no trigger for
 512 core cycles after the reset ends (section 7.3).
 
 A monitor reset alone clears the engine: sums, block count, pairing
-registers and table ready. It restores the default curve in the master
+registers, temperature index and table ready. It restores the default curve in the master
 copy, and four monitor cycles after the reset ends starts rewriting all 32
 words of every RAM. Table ready rises when the rewrite is complete, and
 until then every code is invalid. Strobes are ignored for 80 monitor
@@ -272,7 +272,9 @@ in which it rises, the DAC code of the programmed sample position leaves
 the block, and the unit records for that code its window of symbols
 L[n-1-POST_TAPS] to L[n] (the symbols that formed it), its spline position
 v, and its valid bit (the D input of the ``dac_valid`` register). The
-record is sent to the engine. A trigger fires in the first cycle in which
+record is sent to the engine. The window holds the symbols as the input
+registers took them, whatever their valid bits, and the record's valid bit
+equals ``dac_valid`` in the first cycle in which ``adc_trigger`` is high. A trigger fires in the first cycle in which
 at least the programmed interval of core cycles has passed since the
 last trigger, the previous record has been acknowledged, the start-up
 hold-off has ended and the handshake is ready. Triggers fire whether or
@@ -300,7 +302,8 @@ is acknowledged after its broadcast. A record that fails either test
 updates only the temperature.
 
 The error sums are 18 bits signed and the slope sums 24 bits signed, wide
-enough for 32 records of the largest error.
+enough for 32 records of the largest error. Switching adaptation off keeps
+the sums and the count of accepted records.
 
 7.3 Step and broadcast
 ----------------------

@@ -23,13 +23,13 @@ rst_mon_n           in   1      async      monitor reset, active low, at least 5
 mon_code            in   12     clk_mon    ADC code of the sampled optical output, unsigned
 mon_temp            in   10     clk_mon    temperature code, unsigned
 mon_strobe          in   1      clk_mon    one cycle high: mon_code and mon_temp are valid
-adc_trigger         out  1      clk_core   high for 8 cycles; the rising edge marks the sampled code
+adc_trigger         out  1      clk_core   high for 8 cycles or until a core reset clears it; the rising edge marks the sampled code
 clk_ring            in   1      (clock)    ring clock, 100 MHz
 rst_ring_n          in   1      async      ring reset, active low, at least 50 ns
 ring_in_data        in   8      clk_ring   frame byte from the previous node
-ring_in_frame       in   1      clk_ring   high for the four bytes of a frame
+ring_in_frame       in   1      clk_ring   high for each byte of a frame
 ring_out_data       out  8      clk_ring   frame byte to the next node; 0 between frames
-ring_out_frame      out  1      clk_ring   high for the four bytes of a forwarded frame
+ring_out_frame      out  1      clk_ring   high for each byte of a forwarded frame
 clk_shift           in   1      (clock)    scan shift clock, 100 MHz
 scan_mode           in   1      static     high in test: every register on clk_shift
 scan_en             in   1      clk_shift  high to shift; opens every clock gate
@@ -82,9 +82,13 @@ when its fourth byte arrives:
   the command.
 
 A frame of fewer than four bytes is forwarded unchanged and not acted on.
-Bytes after the fourth are forwarded unchanged. A frame whose first byte
-arrives while the node is in reset, or before, is dropped: none of its
-bytes is forwarded, up to the cycle in which ``ring_in_frame`` falls. Between forwarded frames, ``ring_out_data`` is 0.
+Bytes after the fourth are forwarded unchanged. A frame whose first byte has
+not left the node when its reset takes effect is dropped, and none of its
+bytes is forwarded, up to the cycle in which ``ring_in_frame`` falls. This
+includes every frame whose first byte arrives while the node is in reset. A
+frame that has begun to leave is cut short there, and the nodes after it
+forward the short frame without acting on it. Between forwarded frames,
+``ring_out_data`` is 0.
 
 3 Registers
 ===========
@@ -121,8 +125,13 @@ Address    Name          Type  Bits    Reset       Function
 =========  ============  ====  ======  ==========  ==============================================
 
 STATUS, KNOT_BASE and KNOT_SLOPE are the engine's values as last
-transferred to the ring domain, at most 200 ns old. They read 0 after a
-ring reset until the first transfer. The temperature index is
+transferred to the ring domain, at most 200 ns old. They read 0 after a ring
+reset until the first transfer. A KNOT_SELECT write reaches the engine
+within 200 ns, and the selected segment returns within a further 200 ns, so
+KNOT_BASE and KNOT_SLOPE show the new segment from 400 ns after the write's
+last byte. The two registers are read by separate frames and can come from
+different transfers, so a step of their word between the two reads pairs a
+base and a slope of different blocks. The temperature index is
 ``mon_temp[9:6]`` of the last strobe taken. The bias sent to the core is
 the TEMP_TABLE entry at the current temperature index.
 
@@ -136,20 +145,30 @@ given below.
 Case                                             Outcome
 ===============================================  ==================================================================
 RAM read meeting the write of the same word      old or new word, never another; once the new word is read, the
-                                                 old one is not read again (knot bypass)
+                                                 old one is not read again
+(knot bypass)
 record and strobe                                either order; they are paired when both are held
 second strobe while one is held                  the new strobe replaces the held one
 strobe with no record for 16 monitor cycles      discarded
 record with no strobe for 96 monitor cycles      discarded and acknowledged; no update
 strobe in the 80 monitor cycles after reset      ignored
-ring frame during a ring reset                   dropped, not forwarded
+ring frame during a ring reset                   dropped if none of its bytes has left the node, else cut short
 ring frame beginning in the first cycle after    taken like any other frame
 the ring reset ends
-symbols during a core reset                      taken as invalid; the codes stay 0 with dac_valid low
+symbols during a core reset                      taken as invalid from the first clearing edge; codes 0, dac_valid low
 register write during a transfer to the core     applied by the next transfer, within 200 ns
 configuration change in mid-traffic              at a cycle boundary; codes of the next 8 cycles may mix old and
                                                  new coefficients
 transfer cut by the receiver's reset             taken again after the reset
 transfer cut by the sender's reset               delivered once or not at all
-trigger during a broadcast                       none: the 32nd record is acknowledged after the broadcast
+trigger during a block's broadcast               none: the 32nd record is acknowledged after the broadcast
+trigger during the rewrite after a monitor       handled as usual; updates only the temperature, since every
+reset                                            code is invalid
+core reset during an adc_trigger pulse           the pulse ends at the clearing edge; one strobe or none, and the
+                                                 time-outs discard either outcome
+first trigger after a core reset                 not before 2,048 core cycles after the reset ends
+KNOT_BASE or KNOT_SLOPE after a KNOT_SELECT      the new segment from 400 ns after the write; before that, either
+write                                            segment
+KNOT_BASE and KNOT_SLOPE read around a step      can belong to different blocks
+of their word
 ===============================================  ==================================================================

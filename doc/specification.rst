@@ -134,9 +134,11 @@ A read that meets a write of the same word inside the macro's window
 returns an undefined word, so the datapath never uses such a read. Before
 the engine writes word w, it passes w and the new word to the core by
 handshake (section 6). The knot bypass holds this copy until the next word
-replaces it. At E3 each sample compares its address with the bypass
-address, and at E4 it takes the segment from the copy instead of the macro
-on a hit. The copy arrives at least two monitor cycles before the write,
+replaces it. At E3 each sample registers whether its address equals the
+bypass address. The bypass loads each word one core edge after its address,
+so at E4 a sample with a hit takes the word that belonged to the address it
+compared, also at the edge at which the copy is replaced. The copy arrives
+at least two monitor cycles before the write,
 and is replaced at least one monitor cycle after it, so every read during
 a broadcast returns either the old word (before the copy arrived) or the
 new one, and once a sample has read the new word it never reads the old one
@@ -153,14 +155,14 @@ The default curve is the identity, with segment k at base 64k and slope
 
 The clocks are listed below. SDC clock names are the port names.
 
-==========  ====  =========  ==================  ================  ============================
-Clock       Edge  Period     Setup uncertainty   Hold uncertainty  Drives
-==========  ====  =========  ==================  ================  ============================
-clk_core    west  0.9035 ns  27 ps               10 ps             datapath, RAM reads, capture
-clk_mon     south 4.0 ns     120 ps              10 ps             engine, RAM writes
-clk_ring    north 10.0 ns    300 ps              10 ps             ring node
-clk_shift   south 10.0 ns    300 ps              10 ps             every register, shift only
-==========  ====  =========  ==================  ================  ============================
+==========  =====  =========  ==================  ================  ============================
+Clock       Edge   Period     Setup uncertainty   Hold uncertainty  Drives
+==========  =====  =========  ==================  ================  ============================
+clk_core    west   0.9035 ns  27 ps               10 ps             datapath, RAM reads, capture
+clk_mon     south  4.0 ns     120 ps              10 ps             engine, RAM writes
+clk_ring    north  10.0 ns    300 ps              10 ps             ring node
+clk_shift   south  10.0 ns    300 ps              10 ps             every register, shift only
+==========  =====  =========  ==================  ================  ============================
 
 Each functional clock enters a scan mux (``txlin_clock_mux``) that passes
 clk_shift when ``scan_mode`` is high. clk_core then splits into a gated
@@ -183,10 +185,16 @@ synchronized reset, and the test enable of every gate is ``scan_en``.
 ----------
 
 Each domain has its own active-low reset port, synchronized by two stages
-in its domain and applied synchronously. When ``rst_X_n`` rises at least
-100 ps before a rising edge of the domain's clock, that edge and the next
-are the synchronizer's, and the third is the first at which the domain's
-logic works. The minimum lengths below cover the synchronizer, the gate's
+in its domain and applied synchronously. In the RTL, when ``rst_X_n`` falls
+or rises at least 100 ps before a rising edge of the domain's clock, that
+edge and the next are the synchronizer's. On a fall the third edge is the
+first clearing edge, and until then the domain works on, so codes already in
+flight can leave with ``dac_valid`` high. On a rise the third edge is the
+first at which the domain's logic works. The reset ports are constrained
+only to 0.9 ns of delay, so on a netlist a change at least 1 ns before an
+edge of clk_mon or clk_ring is taken by that edge, while on clk_core the
+edge can be one cycle later than in the RTL. The minimum lengths below cover
+the synchronizer, the gate's
 latch and the clearing edge in the domain itself, and then the other side
 of each handshake that the reset cuts, which must see the request or
 acknowledge fall (three cycles of that side's clock).
@@ -203,10 +211,11 @@ A core reset alone clears the valid pipeline, the DAC codes, the
 configuration-loaded flag, the knot bypass copy, the capture state and the
 trigger. ``dac_valid`` stays low until the next ring handshake has
 refilled the configuration copy. The capture unit sends no trigger for
-512 core cycles after the reset ends (section 7.3).
+2,048 core cycles after the reset ends (section 7.3).
 
 A monitor reset alone clears the engine: sums, block count, pairing
-registers, temperature index and table ready. It restores the default curve in the master
+registers, temperature index and table ready. It restores the default curve
+in the master
 copy, and four monitor cycles after the reset ends starts rewriting all 32
 words of every RAM. Table ready rises when the rewrite is complete, and
 until then every code is invalid. Strobes are ignored for 80 monitor
@@ -256,7 +265,13 @@ acknowledge low, and raises the acknowledge when its consumer accepts the
 word. It lowers the acknowledge when the request has fallen. A transfer
 cut by the receiver's reset is taken again after the reset, because the
 request is still high. A transfer cut by the sender's reset is either
-delivered once or not at all. Every consumer tolerates both outcomes:
+delivered once or not at all. When the sender leaves reset while the
+receiver still holds a word from before the reset, the acknowledge of that
+word can complete the sender's next request, and the new word is then lost.
+Only the engine holds a word for long, and the capture hold-off (section
+7.3) outlasts that hold. Every other receiver accepts a word within a few
+cycles, inside the sender's minimum reset length. Every consumer tolerates
+both outcomes:
 configuration and status are repeated, a lost or repeated record is
 discarded by the engine's time-outs (section 7.4), and a lost knot word
 occurs only during a monitor reset, whose rewrite replaces it.
@@ -274,7 +289,8 @@ L[n-1-POST_TAPS] to L[n] (the symbols that formed it), its spline position
 v, and its valid bit (the D input of the ``dac_valid`` register). The
 record is sent to the engine. The window holds the symbols as the input
 registers took them, whatever their valid bits, and the record's valid bit
-equals ``dac_valid`` in the first cycle in which ``adc_trigger`` is high. A trigger fires in the first cycle in which
+equals ``dac_valid`` in the first cycle in which ``adc_trigger`` is high. A
+trigger fires in the first cycle in which
 at least the programmed interval of core cycles has passed since the
 last trigger, the previous record has been acknowledged, the start-up
 hold-off has ended and the handshake is ready. Triggers fire whether or
@@ -324,16 +340,23 @@ rising edge writes it. The next word is offered to the bypass no earlier
 than that write. When word 31 is written, the block count is incremented
 and the 32nd record is acknowledged.
 
-After a core reset, the capture unit waits 512 core cycles (463 ns) before
-its first trigger, so that a strobe of a trigger sent before the reset has
-arrived and has been discarded (at most 256 ns plus 16 monitor cycles),
-and a record held by the engine has been paired or has timed out (at most
-96 monitor cycles, 384 ns).
+After a core reset, the capture unit waits 2,048 core cycles (1.85 us)
+before its first trigger. By then a strobe of a trigger sent before the
+reset has arrived and has been discarded (at most 256 ns plus 16 monitor
+cycles), and every record held by the engine has been acknowledged. The
+longest hold is that of the 32nd record of a block. Its strobe can arrive up
+to 256 ns after its trigger, and the broadcast that follows takes 32 words
+of about 8 monitor cycles (about 1 us). The broadcast stalls while the core
+is in reset, since the core takes no knot words, so all of it can fall after
+the reset ends. The hold-off leaves room for 12 monitor cycles per word. A
+trigger sent while the engine still holds a record loses its record (section
+6), and its strobe would be paired with the next record.
 
 7.4 Time-outs
 -------------
 
-The integration notes bound the ADC's latency (section 12). The engine
+The integration notes (TXLIN transmit linearizer: integration notes, section
+4) bound the ADC's latency. The engine
 discards what cannot be paired:
 
 =====================================  ==================  =========================================
@@ -419,12 +442,7 @@ its root gate, and on critical paths, up to 25% of instances.
 12 Integration notes
 ====================
 
-- Each rising edge of ``adc_trigger`` must produce exactly one
-  ``mon_strobe``, within 64 clk_mon cycles (256 ns). The analog delay from
-  DAC to ADC is the DSP's calibration.
-- The ring manager removes reply frames (reply bit set) from the ring.
-- The static IR analysis assumes one micro-bump per rail at a 50 um pitch,
-  each a 16 um pad on the M9 straps.
-- Register writes take effect within 200 ns; configuration changes in
-  mid-traffic apply at a cycle boundary, and the codes of the following
-  8 cycles may mix the old and new coefficients.
+The requirements on the DSP top, among them the ADC's latency bound, the
+ring manager, the placement of the copies, the bump assumption of the IR
+analysis and the reset lengths, are given in TXLIN transmit linearizer:
+integration notes.

@@ -1,0 +1,97 @@
+// ============================================================================
+// txlin_input.sv        Symbol port registers and valid pipeline
+// ============================================================================
+
+module txlin_input
+  import txlin_pkg::*;
+(
+  input  logic                 clk,
+  input  logic                 rst,
+
+  // Lane mapper
+  input  logic [SYMBOLS_W-1:0] sym_data,
+  input  logic                 sym_valid,
+  input  logic                 sym_idle,
+
+  // Qualifiers
+  input  logic                 cfg_loaded,
+  input  logic                 table_ready_mon,
+
+  // Symbols and history
+  output logic [SYMBOLS_W-1:0] levels,
+  output logic [2*LEVEL_W-1:0] levels_prev,
+  output logic                 levels_prev_zero,
+
+  // Valid pipeline and root gate
+  output logic [7:0]           stage_valid,
+  output logic                 dac_valid,
+  output logic                 gate_enable
+);
+
+  localparam int IDLE_RUN   = 8;
+  localparam int IDLE_RUN_W = $clog2(IDLE_RUN + 1);
+
+  // --------------------------------------------------------------------------
+  // Table ready from the monitor domain
+  // --------------------------------------------------------------------------
+
+  logic table_ready;
+
+  txlin_sync u_table_ready_sync (
+    .clk (clk),
+    .d   (table_ready_mon),
+    .q   (table_ready)
+  );
+
+  // --------------------------------------------------------------------------
+  // E0 port registers
+  // --------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    levels      <= sym_data;
+    levels_prev <= levels[SYMBOLS_W-1 -: 2*LEVEL_W];
+  end
+
+  // --------------------------------------------------------------------------
+  // Valid pipeline
+  // --------------------------------------------------------------------------
+
+  logic [7:0] valid_pipe;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      valid_pipe <= '0;
+    end else begin
+      valid_pipe[0]   <= sym_valid & ~sym_idle & cfg_loaded & table_ready;
+      valid_pipe[7:1] <= valid_pipe[6:0];
+    end
+  end
+
+  // Stage 6 is given as the D input of dac_valid, reset included, so that
+  // the code registers load 0 at the first edge of a reset along with it.
+  assign stage_valid      = {valid_pipe[7], valid_pipe[6] & ~rst, valid_pipe[5:0]};
+  assign levels_prev_zero = ~valid_pipe[1];
+  assign dac_valid        = valid_pipe[7];
+
+  // --------------------------------------------------------------------------
+  // Root gate enable
+  // --------------------------------------------------------------------------
+
+  // Count the idle inputs registered in a row, up to eight. The gate stays
+  // open until the last symbol before idle has passed E7 and one more edge
+  // has loaded invalid codes.
+  logic [IDLE_RUN_W-1:0] idle_run;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      idle_run <= '0;
+    end else if (!sym_idle) begin
+      idle_run <= '0;
+    end else if (idle_run != IDLE_RUN_W'(IDLE_RUN)) begin
+      idle_run <= idle_run + 1'b1;
+    end
+  end
+
+  assign gate_enable = idle_run != IDLE_RUN_W'(IDLE_RUN);
+
+endmodule

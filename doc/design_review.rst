@@ -363,8 +363,8 @@ segment 63), and the default settings give codes 80, 112, 144 and 176.
 
 The valid pipeline on the free branch stays aligned with the gated data
 across a gate closure. Every stage frozen by the gate holds one of the
-eight idle inputs, and the last gated edge loads invalid codes, so
-``dac_code`` is 0 while the gate is closed. The history select at E6 reads
+nine idle inputs, and the last gated edge loads invalid codes, so
+``dac_code`` is 0 while the gate is closed. The history select at E7 reads
 the valid bit of the previous cycle.
 
 The bypass copy arrives at least two monitor cycles before its write, and

@@ -39,7 +39,7 @@ scan_out            out  16     clk_shift  chain outputs
 
 The sample that leaves first is sample 0, in the least significant bits
 of both buses. A symbol taken with ``sym_valid`` high and ``sym_idle`` low
-appears as a code 7 core cycles later, with ``dac_valid`` high, once the
+appears as a code 8 core cycles later, with ``dac_valid`` high, once the
 configuration is loaded and the table is ready.
 
 2 Ring frames
@@ -165,7 +165,8 @@ trigger during a block's broadcast               none: the 32nd record is acknow
 trigger during the rewrite after a monitor       handled as usual; updates only the temperature, since every
 reset                                            code is invalid
 core reset during an adc_trigger pulse           the pulse ends at the clearing edge; one strobe or none, and the
-                                                 time-outs discard either outcome
+                                                 time-outs discard either
+outcome
 first trigger after a core reset                 not before 2,048 core cycles after the reset ends
 KNOT_BASE or KNOT_SLOPE after a KNOT_SELECT      the new segment from 400 ns after the write; before that, either
 write                                            segment

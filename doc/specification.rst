@@ -108,13 +108,16 @@ E2    knot address, half and fraction (v, 12 bits)        y + b + 2048, saturati
 E3    RAM address (inside the macro), half and fraction,  wire to the macro, bypass address compare
       bypass hit
 E4    segment: base, slope, fraction (29 bits)            RAM read, half select, bypass select
-E5    spline value s, 12 bits                             11 x 6 product, add, saturation
-E6    post-filter products, ``POST_TAPS`` x 22 bits       12 x 10 products
-E7    DAC code register (east edge), ``dac_valid``        final add, rounding, saturation
+E5    interpolation step, base (23 bits)                  11 x 6 product
+E6    spline value s, 12 bits                             add, saturation
+E7    post-filter products, ``POST_TAPS`` x 22 bits       12 x 10 products
+E8    DAC code register (east edge), ``dac_valid``        final add, rounding, saturation
 ====  ==================================================  ==============================================
 
-A symbol taken at E0 leaves as a DAC code after E7, a latency of 7 core
-cycles against the limit of 12. The valid bit is taken at E0 as
+A symbol taken at E0 leaves as a DAC code after E8, a latency of 8 core
+cycles against the limit of 12. The interpolation has a stage of its own
+(E5), because the 11 x 6 product and the saturating add missed the period at
+LVT in the first synthesis. The valid bit is taken at E0 as
 ``sym_valid`` and not ``sym_idle``, qualified by the configuration-loaded
 flag and the synchronized table-ready flag, and follows the data to
 ``dac_valid`` on the free branch. Every DAC code register loads 0 when the
@@ -174,8 +177,8 @@ branch gets buffers at its root after the tree is built, so that the two
 branches are matched within 30 ps at every corner.
 
 The root gate opens for the edge E1 of the first input registered with
-``sym_idle`` low, and closes once eight consecutive inputs with
-``sym_idle`` high have been registered, which covers E1 to E7 of the last
+``sym_idle`` low, and closes once nine consecutive inputs with ``sym_idle``
+high have been registered, which covers E1 to E8 of the last
 symbol and one edge that loads invalid codes. clk_mon's engine registers
 sit behind enable gates, one for each segment's sums and one for each word
 of the master copy. Every gate's enable is ORed with its domain's

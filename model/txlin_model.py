@@ -14,7 +14,8 @@ from dataclasses import dataclass, field, replace
 
 SAMPLES          = 24
 LEVELS           = 4
-LATENCY          = 7
+LATENCY          = 8
+POST_TAPS        = 1          # the design's setting, chosen at the first synthesis
 POST_TAPS_RANGE  = (1, 2, 3)
 
 IDEAL_LEVELS     = (512, 1536, 2560, 3584)
@@ -341,7 +342,7 @@ class CycleResult:
 
 class Datapath:
 
-    def __init__(self, post_taps=2):
+    def __init__(self, post_taps=POST_TAPS):
         if post_taps not in POST_TAPS_RANGE:
             raise ValueError(f"POST_TAPS must be 1, 2 or 3, not {post_taps}")
         self.post_taps = post_taps
@@ -418,7 +419,7 @@ def check_core_inputs(config, bias, curve):
 
 class PortPipeline:
 
-    def __init__(self, post_taps=2):
+    def __init__(self, post_taps=POST_TAPS):
         self.datapath = Datapath(post_taps)
         self.reset()
 
@@ -589,7 +590,7 @@ def command_frame(address, data=0, write=False, hops=0):
 
 class RingNode:
 
-    def __init__(self, post_taps=2):
+    def __init__(self, post_taps=POST_TAPS):
         if post_taps not in POST_TAPS_RANGE:
             raise ValueError(f"POST_TAPS must be 1, 2 or 3, not {post_taps}")
         self.post_taps = post_taps

@@ -5,7 +5,7 @@
 module txlin
   import txlin_pkg::*;
 #(
-  parameter int POST_TAPS = 2
+  parameter int POST_TAPS = 1
 ) (
   // West: lane mapper
   input  logic                  clk_core,
@@ -269,7 +269,7 @@ module txlin
   logic [SYMBOLS_W-1:0] levels;
   logic [2*LEVEL_W-1:0] levels_prev;
   logic                 levels_prev_zero;
-  logic [7:0]           stage_valid;
+  logic [CODE_EDGE:0]   stage_valid;
 
   txlin_input u_input (
     .clk              (core_clk),
@@ -338,7 +338,7 @@ module txlin
     splines_prev_held <= splines[SAMPLES*SPLINE_W-1 -: 2*SPLINE_W];
   end
 
-  assign splines_prev = stage_valid[6] ? splines_prev_held : {2{SPLINE_W'(SPLINE_MID)}};
+  assign splines_prev = stage_valid[CODE_EDGE-1] ? splines_prev_held : {2{SPLINE_W'(SPLINE_MID)}};
 
   // Levels with history: {L of cycle k, samples 23..0} above {22, 23 of k-1}
   logic [SYMBOLS_W+2*LEVEL_W-1:0] level_line;
@@ -363,7 +363,7 @@ module txlin
       .bias         (bias),
       .post_coef    (post_coef),
       .spline_pred  (spline_line[SPLINE_W*i +: 2*SPLINE_W]),
-      .code_valid   (stage_valid[6]),
+      .code_valid   (stage_valid[CODE_EDGE-1]),
       .spline       (splines[SPLINE_W*i +: SPLINE_W]),
       .position     (positions[POS_W*i +: POS_W]),
       .code         (dac_code[CODE_W*i +: CODE_W]),
@@ -387,7 +387,7 @@ module txlin
     .capture_sample   (capture_sample),
     .levels           (levels),
     .positions        (positions),
-    .code_valid       (stage_valid[6]),
+    .code_valid       (stage_valid[CODE_EDGE-1]),
     .record_send      (record_send),
     .record_data      (record_tx_data),
     .record_ready     (record_ready),

@@ -5,7 +5,7 @@
 module txlin_capture
   import txlin_pkg::*;
 #(
-  parameter int POST_TAPS = 2
+  parameter int POST_TAPS = 1
 ) (
   input  logic                                clk,
   input  logic                                rst,
@@ -40,9 +40,9 @@ module txlin_capture
   localparam int LAST_SAMPLE    = SAMPLES - 1;
 
   // Delays that bring the window selected at E0 and the position selected at
-  // E2 to the cycle before E7, in which the record is sent
-  localparam int WINDOW_DELAY   = 6;
-  localparam int POSITION_DELAY = 4;
+  // E2 to the cycle before E8, in which the record is sent
+  localparam int WINDOW_DELAY   = CODE_EDGE - 1;
+  localparam int POSITION_DELAY = CODE_EDGE - 3;
 
   // --------------------------------------------------------------------------
   // Sample select
@@ -59,7 +59,7 @@ module txlin_capture
   end
 
   // --------------------------------------------------------------------------
-  // Window and position, delayed to the code at E7
+  // Window and position, delayed to the code at E8
   // --------------------------------------------------------------------------
 
   // Own copy of the previous cycle's last symbols, which a window of the

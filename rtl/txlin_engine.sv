@@ -5,7 +5,7 @@
 module txlin_engine
   import txlin_pkg::*;
 #(
-  parameter  int POST_TAPS = 2,
+  parameter  int POST_TAPS = 1,
   localparam int RECORD_W  = 1 + LEVEL_W * (POST_TAPS + 2) + POS_W
 ) (
   input  logic                   clk,

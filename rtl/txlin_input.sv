@@ -23,12 +23,12 @@ module txlin_input
   output logic                 levels_prev_zero,
 
   // Valid pipeline and root gate
-  output logic [7:0]           stage_valid,
+  output logic [CODE_EDGE:0]   stage_valid,
   output logic                 dac_valid,
   output logic                 gate_enable
 );
 
-  localparam int IDLE_RUN   = 8;
+  localparam int IDLE_RUN   = CODE_EDGE + 1;
   localparam int IDLE_RUN_W = $clog2(IDLE_RUN + 1);
 
   // --------------------------------------------------------------------------
@@ -56,29 +56,30 @@ module txlin_input
   // Valid pipeline
   // --------------------------------------------------------------------------
 
-  logic [7:0] valid_pipe;
+  logic [CODE_EDGE:0] valid_pipe;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       valid_pipe <= '0;
     end else begin
       valid_pipe[0]   <= sym_valid & ~sym_idle & cfg_loaded & table_ready;
-      valid_pipe[7:1] <= valid_pipe[6:0];
+      valid_pipe[CODE_EDGE:1] <= valid_pipe[CODE_EDGE-1:0];
     end
   end
 
-  // Stage 6 is given as the D input of dac_valid, reset included, so that
-  // the code registers load 0 at the first edge of a reset along with it.
-  assign stage_valid      = {valid_pipe[7], valid_pipe[6] & ~rst, valid_pipe[5:0]};
+  // The stage before the code register is given as the D input of
+  // dac_valid, reset included, so that the code registers load 0 at the
+  // first edge of a reset along with it.
+  assign stage_valid      = {valid_pipe[CODE_EDGE], valid_pipe[CODE_EDGE-1] & ~rst, valid_pipe[CODE_EDGE-2:0]};
   assign levels_prev_zero = ~valid_pipe[1];
-  assign dac_valid        = valid_pipe[7];
+  assign dac_valid        = valid_pipe[CODE_EDGE];
 
   // --------------------------------------------------------------------------
   // Root gate enable
   // --------------------------------------------------------------------------
 
-  // Count the idle inputs registered in a row, up to eight. The gate stays
-  // open until the last symbol before idle has passed E7 and one more edge
+  // Count the idle inputs registered in a row, up to nine. The gate stays
+  // open until the last symbol before idle has passed E8 and one more edge
   // has loaded invalid codes.
   logic [IDLE_RUN_W-1:0] idle_run;
 

@@ -26,6 +26,7 @@ package txlin_pkg;
   localparam int SEGMENT_W    = BASE_W + SLOPE_W;
   localparam int POST_COEF_W  = 3 * COEF_W;
   localparam int SPLINE_MID   = 2048;
+  localparam int CODE_EDGE    = 8;
 
   // Knot memory
   localparam int WORDS        = 32;

@@ -5,7 +5,7 @@
 module txlin_ring_node
   import txlin_pkg::*;
 #(
-  parameter int POST_TAPS = 2
+  parameter int POST_TAPS = 1
 ) (
   input  logic                  clk,
   input  logic                  rst,

@@ -5,7 +5,7 @@
 module txlin_sample
   import txlin_pkg::*;
 #(
-  parameter int POST_TAPS = 2
+  parameter int POST_TAPS = 1
 ) (
   input  logic                   clk,
   input  logic                   mon_clk,
@@ -137,16 +137,27 @@ module txlin_sample
   end
 
   // --------------------------------------------------------------------------
-  // E5: interpolation
+  // E5: interpolation product
   // --------------------------------------------------------------------------
 
   logic signed [SLOPE_W+FRAC_W-1:0] slope_product;
   logic signed [SLOPE_W-1:0]        slope_step;
-  logic signed [BASE_W+1:0]         interpolated;
+  logic [BASE_W-1:0]                base_held;
 
   assign slope_product = slope * signed'({1'b0, fraction});
-  assign slope_step    = SLOPE_W'(slope_product >>> FRAC_W);
-  assign interpolated  = (BASE_W+2)'(signed'({1'b0, base})) + (BASE_W+2)'(slope_step);
+
+  always_ff @(posedge clk) begin
+    slope_step <= SLOPE_W'(slope_product >>> FRAC_W);
+    base_held  <= base;
+  end
+
+  // --------------------------------------------------------------------------
+  // E6: spline value
+  // --------------------------------------------------------------------------
+
+  logic signed [BASE_W+1:0] interpolated;
+
+  assign interpolated = (BASE_W+2)'(signed'({1'b0, base_held})) + (BASE_W+2)'(slope_step);
 
   always_ff @(posedge clk) begin
     if (interpolated[BASE_W+1]) begin
@@ -159,7 +170,7 @@ module txlin_sample
   end
 
   // --------------------------------------------------------------------------
-  // E6: post-filter products
+  // E7: post-filter products
   // --------------------------------------------------------------------------
 
   logic [SPLINE_W-1:0]         tap_spline [3];
@@ -180,7 +191,7 @@ module txlin_sample
   end
 
   // --------------------------------------------------------------------------
-  // E7: sum, rounding and DAC code
+  // E8: sum, rounding and DAC code
   // --------------------------------------------------------------------------
 
   // The rounding constant is added in the sum's own width. The largest

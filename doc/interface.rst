@@ -157,7 +157,7 @@ ring frame beginning in the first cycle after    taken like any other frame
 the ring reset ends
 symbols during a core reset                      taken as invalid from the first clearing edge; codes 0, dac_valid low
 register write during a transfer to the core     applied by the next transfer, within 200 ns
-configuration change in mid-traffic              at a cycle boundary; codes of the next 8 cycles may mix old and
+configuration change in mid-traffic              at a cycle boundary; codes of the next 9 cycles may mix old and
                                                  new coefficients
 transfer cut by the receiver's reset             taken again after the reset
 transfer cut by the sender's reset               delivered once or not at all

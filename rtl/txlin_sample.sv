@@ -180,10 +180,15 @@ module txlin_sample
   assign tap_spline[1] = spline_pred[SPLINE_W +: SPLINE_W];
   assign tap_spline[2] = spline_pred[0 +: SPLINE_W];
 
+  // Each sample holds its own copy of the coefficients, so that the fan-out
+  // from the configuration copy to 24 samples has a cycle of its own and
+  // stays out of the product path.
   for (genvar t = 0; t < POST_TAPS; t++) begin : g_product
     logic signed [COEF_W-1:0] coefficient;
 
-    assign coefficient = post_coef[COEF_W*t +: COEF_W];
+    always_ff @(posedge clk) begin
+      coefficient <= post_coef[COEF_W*t +: COEF_W];
+    end
 
     always_ff @(posedge clk) begin
       product[t] <= coefficient * signed'({1'b0, tap_spline[t]});

@@ -73,7 +73,7 @@ FUNC_SDC         = constraints/txlin_func.sdc
 SHIFT_SDC        = constraints/txlin_shift.sdc
 
 # ----------------------------------------------------------------------------
-# Floorplan
+# Floorplan and routing layers
 # ----------------------------------------------------------------------------
 
 CORE_UTILIZATION = 52

@@ -1,0 +1,55 @@
+# ============================================================================
+# backend.mk            Clock tree, routing and final views
+# ============================================================================
+
+CTS_DB       = $(BUILD_DIR)/6_cts.odb
+GRT_DB       = $(BUILD_DIR)/7_grt.odb
+ROUTE_DB     = $(BUILD_DIR)/8_route.odb
+FINAL_DIR    = $(BUILD_DIR)/final
+FINAL_DB     = $(FINAL_DIR)/txlin.odb
+FINAL_GDS    = $(FINAL_DIR)/txlin.gds
+
+BACKEND_VARS = $(PLATFORM_VARS) LIBS_FAST RC_SETUP FLOW_SDC REPORT_DIR
+
+.PHONY: cts grt route final
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+cts: place
+	@IN_DB=$(PLACED_DB) OUT_DB=$(CTS_DB) $(STAGE) cts \
+	  --in "$(PLACED_DB) $(FLOW_SDC) flow/cts.tcl flow/clock_tools.tcl flow/layout_settings.tcl" \
+	  --vars "$(BACKEND_VARS)" \
+	  --out "$(CTS_DB)" -- \
+	  $(OPENROAD) flow/cts.tcl
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+grt: cts
+	@IN_DB=$(CTS_DB) OUT_DB=$(GRT_DB) $(STAGE) grt \
+	  --in "$(CTS_DB) $(FLOW_SDC) flow/route_global.tcl flow/clock_tools.tcl flow/layout_settings.tcl" \
+	  --vars "$(BACKEND_VARS)" \
+	  --out "$(GRT_DB)" -- \
+	  $(OPENROAD) flow/route_global.tcl
+
+route: grt
+	@IN_DB=$(GRT_DB) OUT_DB=$(ROUTE_DB) $(STAGE) route \
+	  --in "$(GRT_DB) $(FLOW_SDC) flow/route_detail.tcl flow/clock_tools.tcl flow/layout_settings.tcl" \
+	  --vars "$(BACKEND_VARS)" \
+	  --out "$(ROUTE_DB)" -- \
+	  $(OPENROAD) flow/route_detail.tcl
+
+# ----------------------------------------------------------------------------
+# Final database and GDS
+# ----------------------------------------------------------------------------
+
+final: route
+	@$(STAGE) final \
+	  --in "$(ROUTE_DB) $(basename $(ROUTE_DB)).def flow/stream_gds.sh" \
+	  --vars "PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEF DESIGN_TOP" \
+	  --out "$(FINAL_DB) $(FINAL_GDS)" -- \
+	  bash -c 'set -e; mkdir -p $(FINAL_DIR); cp $(ROUTE_DB) $(FINAL_DB); \
+	    bash flow/stream_gds.sh $(basename $(ROUTE_DB)).def $(FINAL_GDS)'

@@ -1,0 +1,105 @@
+# ============================================================================
+# layout_settings.tcl   Floorplan, grid and placement settings
+# ============================================================================
+
+# Platform files, utilization, aspect and layers come from flow/config.mk
+# through the environment. The settings here belong to the layout stages.
+
+set LAYOUT_FLOW_DIR [file dirname [file normalize [info script]]]
+
+proc require_env {name} {
+  if {![info exists ::env($name)] || $::env($name) == ""} {
+    puts "ERROR: $name is not set; run the stage through make"
+    exit 1
+  }
+  return $::env($name)
+}
+
+proc read_platform_lefs {} {
+  read_lef [require_env TECH_LEF]
+  foreach lef [require_env CELL_LEFS] {
+    read_lef $lef
+  }
+  read_lef [require_env MACRO_LEF]
+}
+
+# The macro has a typical view only, so it is read at every corner.
+proc read_platform_liberty {libs_variable} {
+  foreach lib [require_env $libs_variable] {
+    read_liberty $lib
+  }
+  read_liberty [require_env MACRO_LIB]
+}
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+set MACRO_COUNT        24
+set CORE_MARGIN        2.16
+set CORE_STEP          2.16       ;# core height grid: 8 rows and 45 M4 tracks
+set MACRO_HALO         2.0
+set MIN_CHANNEL_ROW    14.0
+set PLACE_SITE         asap7sc7p5t
+set TAP_CELL           TAPCELL_ASAP7_75t_L
+set TAP_DISTANCE       25
+set PIN_LAYERS_WE      {M4 M6}
+set PIN_LAYERS_SN      {M5 M7}
+set PIN_DEPTH          0.24
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+set RAIL_WIDTH         0.018
+set M5_STRAP_WIDTH     0.216
+set M5_STRAP_PITCH     2.88
+set M6_STRAP_WIDTH     0.288
+set M6_STRAP_PITCH     2.7
+set M7_STRAP_WIDTH     0.544
+set M7_STRAP_PITCH     5.4
+set TOP_STRAP_WIDTH    2.0
+set TOP_STRAP_PITCH    8.0
+set CUT_PITCH_M6_M7    0.078
+set CUT_PITCH_M7_M8    0.078
+set CUT_PITCH_M8_M9    0.114
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+# Cells are not padded. A one-site pad at a density of 0.62 gave 7% more
+# global route wire and 18 ps less slack, with no overflow either way.
+set CLOCK_LAYER_MIN    M4
+set PLACE_DENSITY      0.70
+set PLACE_PAD_SITES    0
+set ROUTING_ADJUST     0.25
+
+# Repair after stitching uses LVT and SLVT only. RVT is read for the port
+# driver of the specification, and scan, gate and latch cells come from the
+# wrappers and the stitch alone.
+set PLACE_DONT_USE     {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* ICG* SDF* DHL* DLL* *_R}
+
+# ----------------------------------------------------------------------------
+# Static IR estimate
+# ----------------------------------------------------------------------------
+
+set SUPPLY_VOLTAGE     0.7
+set M8_RESISTANCE      8.4e-3     ;# kohm/um, from the extraction rules
+set M9_RESISTANCE      8.9e-3
+set BUMP_PITCH         50.0
+set BUMP_PAD           16.0
+set MACRO_POWER_W      1.5e-3
+set INPUT_ACTIVITY     0.2
+set IR_LIMIT_PCT       3.0
+
+# ----------------------------------------------------------------------------
+# Constraint coverage of a stage database
+# ----------------------------------------------------------------------------
+
+proc check_constraints {odb_file} {
+  set ::env(CHECK_DB) $odb_file
+  set ::env(SDC_FILE) [require_env FLOW_SDC]
+  set ::env(REPORTS) [require_env REPORT_DIR]
+  exec openroad -no_init -exit $::LAYOUT_FLOW_DIR/check_sdc.tcl >@ stdout 2>@ stderr
+}

@@ -22,7 +22,8 @@ The copies are placed at a fixed pitch in one orientation. The IR analysis
 of the block (section 6) feeds the grid at fixed pads, so each copy must
 find a bump on the same pads. The lane pitch is therefore a multiple of the
 50 um bump pitch in both directions, and the bump grid is aligned to the
-block's pad grid. A pitch of 200 um suits the 190 um outline.
+block's pad grid. The outline is 211.68 x 108.00 um, so a pitch of 250 x
+150 um is the smallest that keeps every copy on the same pads.
 
 3 Clocks and resets
 ===================
@@ -116,10 +117,11 @@ Item                           Assumption
 Static drop                    3% per rail (21 mV at 0.7 V), from the bump
                                pads down into the block
 Bumps                          one micro-bump per rail at a 50 um pitch, each
-                               a 16 um pad on the M9 straps
+                               a 16 um pad on the M9 straps, VDD and VSS in a
+                               checkerboard centred on the block
 Macro power                    1.5 mW per ``fakeregfile_32x46``, 36 mW in all
-Standard-cell power            about 50 mW at the sustained workload
-                               (estimate)
+Standard-cell power            about 62 mW with an activity of 0.2 on every
+                               input (estimate on the placed database)
 =============================  ===============================================
 
 The block uses the whole 3% below the pads. Any drop in the DSP's own

@@ -394,33 +394,76 @@ readback are at most 200 ns older than the read.
 9 Floorplan and power
 =====================
 
-The core is a 2:1 rectangle, long side east-west, sized at 52% utilization
-from the synthesized area. The RAMs stand in two rows of twelve, flush
-with the north and south core edges, in six facing pairs per row (MY on
-the left, R0 on the right) whose pin edges face a shared channel of about
-19.5 um. Samples 0 to 11 use the south row and 12 to 23 the north row, in
-order from west to east. The engine sits above the middle of the south
-row, near the monitor pins, and the ring node below the middle of the north
-row.
+9.1 Outline and macros
+----------------------
 
-The pins are placed by edge as listed below. West and east pins use M4
-and M6, north and south pins M5 and M7.
+The core is a 2:1 rectangle, long side east-west, sized at 52%
+utilization from the standard-cell area after the scan swap plus the
+RAMs' LEF area. The sizes of the first placed netlist are given below.
 
-=====  ================================================================================
-Edge   Pins
-=====  ================================================================================
-west   sym_data[47:0], sym_valid, sym_idle, clk_core, rst_core_n, scan_in[15:0]
-east   dac_code[191:0] (sample 0 southmost), dac_valid, scan_out[15:0]
-south  mon_code[11:0], mon_temp[9:0], mon_strobe, clk_mon, rst_mon_n, adc_trigger,
-       clk_shift, scan_en, scan_mode
-north  ring_in_data[7:0], ring_in_frame, ring_out_data[7:0], ring_out_frame,
+==============================  ===================  ==================================
+Item                            Size                 Derivation
+==============================  ===================  ==================================
+standard cells after the swap   8,566 um2            synthesis, SDFH and SDFL flops
+RAMs                            2,452 um2            24 x 6.08 x 16.80 um
+core area needed                21,187 um2           (8,566 + 2,452) / 0.52
+core                            207.36 x 103.68 um   2:1, height on a 2.16 um step
+die                             211.68 x 108.00 um   2.16 um margin on every side
+channel between a RAM pair      22.40 um             (207.36 - 12 x 6.08) / 6
+channel rows after halos        18.36 um             22.40 less two 2 um halos
+band between the RAM rows       70.08 um             103.68 - 2 x 16.80
+==============================  ===================  ==================================
+
+The RAMs stand in two rows of twelve, flush with the north and south core
+edges, in six facing pairs per row (MY on the left, R0 on the right) whose
+pin edges face the pair's channel. The pairs abut back to back, and the
+outer pairs' backs are flush with the west and east core edges. The
+channel rows stay above the 14 um below which the tap step leaves a row
+without taps. Samples 0 to 11 use the south row and 12 to 23 the north
+row, in order from west to east.
+
+9.2 Pins
+--------
+
+The pins are placed by edge as listed below, on tracks. West and east
+pins use M4 and M6, north and south pins M5 and M7, kept off the tracks of
+the power straps.
+
+=====  ================================================================================  =========================
+Edge   Pins                                                                              Window
+=====  ================================================================================  =========================
+west   sym_data[47:0], sym_valid, sym_idle, clk_core, rst_core_n, scan_in[15:0]          y 20.96 to 87.04 um
+east   dac_code[191:0] (sample 0 southmost), dac_valid, scan_out[15:0]                   y 20.96 to 87.04 um
+south  mon_code[11:0], mon_temp[9:0], mon_strobe, clk_mon, rst_mon_n, adc_trigger,       x 79.36 to 97.76 and
+       clk_shift, scan_en, scan_mode                                                     113.92 to 132.32 um
+north  ring_in_data[7:0], ring_in_frame, ring_out_data[7:0], ring_out_frame,             as south
        clk_ring, rst_ring_n
-=====  ================================================================================
+=====  ================================================================================  =========================
 
-Signals route on M1 to M7. M8 and M9 carry power only. The grid is sized
-for about 4.8 W/mm2 against a static drop of at most 3% per rail (21 mV at
-0.7 V), shared as about 1.5% in the M8 and M9 mesh, 1% in the M5 to M7
-straps and vias and 0.5% in the rails.
+9.3 Power grid
+--------------
+
+Signals route on M1 to M7, and M8 and M9 carry power only. The cells
+draw about 62 mW and the RAMs 36 mW (1.5 mW each), about 4.3 W/mm2 over
+the die. The static drop must stay within 3% per rail (21 mV at 0.7 V),
+shared as about 1.5% in the M8 and M9 mesh, 1% in the M5 to M7 straps and
+vias and 0.5% in the rails. The grid is given below, as the width and
+pitch of each net's straps. The M9 straps are the supply pins.
+
+=====  ==========  ==========  ==========================================
+Layer  Width (um)  Pitch (um)  Purpose
+=====  ==========  ==========  ==========================================
+M1     0.018       row         rails
+M2     0.018       row         rails
+M5     0.216       2.88        rails to M6, and the RAMs' M4 stripes
+M6     0.288       2.70        straps
+M7     0.544       5.40        straps
+M8     2.000       8.00        mesh, half of the layer
+M9     2.000       8.00        mesh, half of the layer, supply pins
+=====  ==========  ==========  ==========================================
+
+The analysis assumes one micro-bump per rail every 50 um, each a 16 um
+pad on the M9 straps, in a checkerboard centred on the block.
 
 10 Scan
 =======

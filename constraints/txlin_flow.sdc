@@ -134,3 +134,13 @@ if {[llength [get_cells -quiet {scan_lockup_*}]] > 0} {
   set_max_delay 900 -ignore_clock_latency -from [get_clocks {clk_core clk_mon clk_ring}] -through [get_pins {scan_lockup_*/Q}]
   set_false_path -hold -from [get_clocks {clk_core clk_mon clk_ring}] -through [get_pins {scan_lockup_*/Q}]
 }
+
+# A branch lockup between the free and gated clk_core branches drives the SI
+# pin of one flop and nothing else, and that flop takes SI only while
+# scan_en is high, which is the shift mode on clk_shift. With scan_en left
+# free here, clk_core paths through the latch are not real, so they are cut
+# for clk_core alone. The func mode constraints time the same path with
+# scan_en at 0.
+if {[llength [get_cells -quiet {scan_branch_lockup_*}]] > 0} {
+  set_false_path -from [get_clocks clk_core] -through [get_pins {scan_branch_lockup_*/Q}]
+}

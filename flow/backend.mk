@@ -53,3 +53,15 @@ final: route
 	  --out "$(FINAL_DB) $(FINAL_GDS)" -- \
 	  bash -c 'set -e; mkdir -p $(FINAL_DIR); cp $(ROUTE_DB) $(FINAL_DB); \
 	    bash flow/stream_gds.sh $(basename $(ROUTE_DB)).def $(FINAL_GDS)'
+
+# ----------------------------------------------------------------------------
+# Static IR estimate on the placed database
+# ----------------------------------------------------------------------------
+
+.PHONY: ir
+ir: place
+	@IN_DB=$(PLACED_DB) $(STAGE) ir \
+	  --in "$(PLACED_DB) $(FLOW_SDC) flow/ir_estimate.tcl flow/layout_settings.tcl" \
+	  --vars "$(PLATFORM_VARS) LIBS_TYPICAL SUPPLY_LAYERS FLOW_SDC REPORT_DIR" \
+	  --out "$(REPORT_DIR)/6_ir.rpt $(REPORT_DIR)/6_sources.toml" -- \
+	  $(OPENROAD) flow/ir_estimate.tcl

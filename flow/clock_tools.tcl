@@ -17,6 +17,8 @@ set SHIFT_MATCH_PS        20
 set SETUP_MARGIN_PS       5
 set HOLD_MARGIN_PS        8
 set HOLD_BUFFER_PERCENT   8
+set HOLD_PAD_BUFFER       BUFx2_ASAP7_75t_L
+set HOLD_ITERATIONS       2000
 set DONT_USE_CELLS        {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* ICG* SDF* DHL* DLL*}
 
 set ROOT_GATE             u_clock_ctrl.u_root_gate.u_icg
@@ -105,14 +107,17 @@ proc mean_arrival {pin_names} {
 # Macro clock pins
 # ----------------------------------------------------------------------------
 
-# Returns {macro pin net {register sink instances}} for each clock pin.
+# Returns {macro pin net {register sink instances}} for each read clock
+# pin. The write clocks keep their own macro tree: the monitor registers
+# sit by the engine, far from most macros, and the broadcast write has two
+# nanoseconds of margin either way.
 proc detach_macro_clock_pins {block} {
   set detached {}
   foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
       continue
     }
-    foreach pin {rclk wclk} {
+    foreach pin {rclk} {
       set iterm [$inst findITerm $pin]
       set net [$iterm getNet]
       if {$net eq "NULL"} {
@@ -300,4 +305,38 @@ proc report_clock_summary {report_file} {
       report_clock_latency -clocks $clock -scenes $scene >> $report_file
     }
   }
+}
+
+# ----------------------------------------------------------------------------
+# Scan input padding
+# ----------------------------------------------------------------------------
+
+# Most hold misses after the tree are scan hops of a few picoseconds, where
+# neighbouring flops of a chain sit on leaves of slightly different arrival.
+# One buffer in front of each such SI pin clears them much faster than the
+# general repair, which then handles what is left.
+proc pad_scan_inputs {block buffer margin_ps report_file} {
+  set padded 0
+  set dbu [$block getDbUnitsPerMicron]
+  foreach pin [get_pins -hierarchical */SI] {
+    set slack [get_property $pin slack_min]
+    if {$slack eq "" || $slack eq "INF" || $slack >= $margin_ps} {
+      continue
+    }
+    set name [get_full_name $pin]
+    set inst [$block findInst [file dirname $name]]
+    set iterm [$inst findITerm SI]
+    set net [$iterm getNet]
+    lassign [$inst getLocation] x y
+    insert_buffer -buffer_cell $buffer -net [$net getName] -load_pins $pin \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name scan_hold_pad -net_name scan_hold_pad
+    incr padded
+  }
+  set handle [open $report_file w]
+  puts $handle [format "%-24s %d" "scan inputs padded" $padded]
+  puts $handle [format "%-24s %s" "buffer" $buffer]
+  puts $handle [format "%-24s %s ps" "margin" $margin_ps]
+  close $handle
+  return $padded
 }

@@ -24,8 +24,8 @@ set block [ord::get_db_block]
 # ----------------------------------------------------------------------------
 
 # The tree builder gives macros a tree of their own, which arrives well
-# before the registers and costs hold buffers. The pins are hung on the
-# register trees once those are built.
+# before the registers and costs hold buffers on the read addresses. The
+# read clock pins are hung on the register tree once it is built.
 set macro_pins [detach_macro_clock_pins $block]
 
 # ----------------------------------------------------------------------------
@@ -78,6 +78,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 report_clock_summary $reports/6_cts_clocks.rpt
+write_db [file rootname $odb_out]_tree.odb
 
 # ----------------------------------------------------------------------------
 # Timing repair
@@ -87,7 +88,9 @@ set_dont_use $DONT_USE_CELLS
 set start [clock seconds]
 repair_design
 repair_timing -setup -setup_margin $SETUP_MARGIN_PS -repair_tns 100 -verbose
-repair_timing -hold -hold_margin $HOLD_MARGIN_PS -max_buffer_percent $HOLD_BUFFER_PERCENT -verbose
+pad_scan_inputs $block $HOLD_PAD_BUFFER $HOLD_MARGIN_PS $reports/6_scan_pads.rpt
+estimate_parasitics -placement
+repair_timing -hold -hold_margin $HOLD_MARGIN_PS -max_buffer_percent $HOLD_BUFFER_PERCENT -max_iterations $HOLD_ITERATIONS
 detailed_placement
 check_placement -verbose
 set repair_seconds [expr {[clock seconds] - $start}]

@@ -26,6 +26,7 @@ source [require_env RC_SETUP]
 set start [clock seconds]
 estimate_parasitics -placement
 set_dont_use $PLACE_DONT_USE
+buffer_ports -inputs -outputs
 repair_design
 repair_timing -setup -setup_margin 0 -repair_tns 100
 

@@ -1,4 +1,4 @@
-include = "signoff/txlin.limits.toml"
+include = ["signoff/txlin.limits.toml", "signoff/power_sources.toml"]
 design  = "design.json"
 
 [files]

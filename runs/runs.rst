@@ -1,0 +1,22 @@
+=================
+TXLIN runs
+=================
+
+Every run that decided something is listed below, oldest first, with the
+record that describes it. Setup (WNS, TNS) is at SS and hold at FF, in ps,
+from the stage's own report. Area is the standard-cell area of synthesis,
+or the design area of the placed database with the macros. A dash marks a
+figure that the stage does not produce.
+
+===  ==================================  =========  =====  =======  ====  ========  ===  ==========  ======
+Run  Change                              Stage      WNS    TNS      Hold  Overflow  DRC  Area (um2)  Record
+===  ==================================  =========  =====  =======  ====  ========  ===  ==========  ======
+1    first full RTL, POST_TAPS 2         synthesis  -      -        -     -         -    10,383      R01
+2    POST_TAPS 1                         synthesis  -      -        -     -         -    7,982       R01
+3    netlist STA, ideal clocks           synthesis  -111   -        -     -         -    7,982       R02
+4    grid sized on IR (POST_TAPS 2)      placement  -      -        -     0         -    -           R04
+5    density 0.70, no pad (POST_TAPS 2)  placement  -140   -27,800  -     0         -    -           R05
+6    first gpl, POST_TAPS 1, E5 stage    gpl        -71.9  -4,296   -     -         -    -           R03
+7    coefficient copy per sample         gpl        +8.1   0        -     -         -    -           R03
+8    repair after stitching              placed     0.0    0        -     0         -    11,200      R06
+===  ==================================  =========  =====  =======  ====  ========  ===  ==========  ======

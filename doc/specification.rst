@@ -318,7 +318,9 @@ is added to the error sum of segment v[11:6], and e·f to its slope sum,
 where f = v[5:0]. Both are cleared from the holding registers. The record
 is acknowledged at once, except the 32nd accepted record of a block, which
 is acknowledged after its broadcast. A record that fails either test
-updates only the temperature.
+updates only the temperature. A pair taken while the engine
+rewrites the RAMs after a monitor reset updates only the temperature and
+is acknowledged at once.
 
 The error sums are 18 bits signed and the slope sums 24 bits signed, wide
 enough for 32 records of the largest error. Switching adaptation off keeps

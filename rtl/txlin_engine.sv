@@ -169,8 +169,11 @@ module txlin_engine
   logic [TEMP_INDEX_W-1:0] temp_index;
 
   assign record_available = record_valid && !record_used;
-  assign pair             = (state == SEQ_IDLE) && record_available && strobe_held;
-  assign record_accepted  = record_code_valid && adapt_enable;
+  // A pair taken while the sequencer is busy, which can only be during the
+  // rewrite after reset, updates the temperature alone and is acknowledged
+  // at once, so the trigger interval holds through the rewrite.
+  assign pair             = record_available && strobe_held;
+  assign record_accepted  = record_code_valid && adapt_enable && (state == SEQ_IDLE);
   assign block_complete   = pair && record_accepted && (record_count == 5'(BLOCK_RECORDS - 1));
 
   assign record_waiting   = record_available && !strobe_held;

@@ -22,10 +22,11 @@ value, when adaptation stops or drifts for good, or when a limit of the
 specification is missed. It is medium when a limit is at risk or the bench
 cannot decide the outcome, and low when only the text is at fault.
 
-The findings rest on hand calculation. One tool run was made, an OpenSTA
-timing of a flop-to-port path on the kit's SS Liberty (section 5). No bench
-run exists yet. The last column names the run that must cover each
-finding, as a testbench plusarg (``+test=NAME``) or a flow run.
+The findings rest on hand calculation, with one OpenSTA timing of a flop-to-
+port path on the kit's SS Liberty (section 5). The last column names the run
+that covers each finding, as a testbench plusarg (``+test=NAME``) or a flow
+run. All ten bench runs pass on the RTL (``signoff run --only
+design,bench``).
 
 2 Findings on the first plan
 ============================
@@ -60,7 +61,7 @@ specification.
      - high
      - The error is taken against the ideal level of L[n], and the window
        is L[n-1-POST_TAPS] to L[n] (sections 7.1 and 7.2).
-     - ``+test=pairing`` against the model, ``+test=workload`` with the
+     - ``+test=broadcast`` against the model, ``+test=workload`` with the
        error falling over several blocks on a modelled EAM curve
    * - R3
      - A strobe that arrives before its record, or during the 32-word
@@ -70,7 +71,7 @@ specification.
        paired in either order, acknowledge after pairing and for the 32nd
        record after the broadcast, one strobe per trigger stated for the
        DSP (sections 7.1 and 7.2).
-     - ``+test=pairing``, strobe before, with and after its record and
+     - ``+test=broadcast``, strobe before, with and after its record and
        inside a broadcast
    * - R4
      - With adaptation off or the lane idle no trigger is sent, so no
@@ -80,7 +81,7 @@ specification.
      - Triggers are sent at the programmed interval in every state, and a
        record that fails its tests updates only the temperature (section
        7.1).
-     - ``+test=temperature``, adaptation off while ``mon_temp`` crosses
+     - ``+test=thermal``, adaptation off while ``mon_temp`` crosses
        entries
    * - R5
      - The trigger was qualified by idle at the input, while the record
@@ -111,7 +112,7 @@ specification.
      - Valid is qualified at E0 by the configuration-loaded flag and the
        synchronized table ready, and the rewrite starts four monitor cycles
        after the reset ends (sections 3.3 and 5.2).
-     - ``+test=reset_core``, ``+test=reset_mon``, ``+test=power_up`` with
+     - ``+test=reset_core``, ``+test=reset_mon``, ``+test=reset_ring`` with
        ``rst_ring_n`` released late
    * - R8
      - At three taps the post-filter sum overflows 23 bits. d = -512 on
@@ -164,7 +165,7 @@ specification.
        masks only the colliding sample reports false failures.
      - low
      - Superseded by the knot bypass (S2). No code uses an undefined word.
-     - ``+test=collision``
+     - ``+test=broadcast``
    * - R14
      - The locked cell count was described as a ceiling, while sign-off
        reads it as the planned size and allows 1.5 times it (150,000).
@@ -213,7 +214,7 @@ fix was taken into the specification.
        is bounded for the DSP (sections 5.2, 7.3 and 7.4). F2 lengthens the
        hold-off.
      - ``+test=reset_core``, ``+test=reset_mon``, ``+test=reset_min`` in
-       each cycle between trigger and strobe, ``+test=pairing``
+       each cycle between trigger and strobe, ``+test=broadcast``
    * - S2
      - A read that meets a broadcast write of the same word returns an
        undefined word, and the codes that depend on it leave with
@@ -224,7 +225,7 @@ fix was taken into the specification.
        writing it, and a read of that word takes the copy, so every read
        returns the old or the new word (section 4). F1 corrects the timing
        of the copy.
-     - ``+test=collision``
+     - ``+test=broadcast``
    * - S3
      - The node that takes a command at hop count 0 forwards its reply with
        count 0, and the next node takes the reply as a command of its own. A
@@ -267,7 +268,7 @@ as it is to read in the specification.
      - high
      - The bypass loads its word one core edge after its address, so the
        word taken at E4 always belongs to the address compared at E3.
-     - ``+test=collision``, reads of the outgoing word at the edge at which
+     - ``+test=broadcast``, reads of the outgoing word at the edge at which
        the copy is replaced
    * - F2
      - The engine holds the 32nd record of a block until its broadcast ends,

@@ -6,9 +6,8 @@ TXLIN transmit linearizer: integration notes
 ========
 
 TXLIN is handed off as one hardened macro, ``txlin``, for each 26.5625 GBd
-PAM4 lane, and the DSP places eight copies. The block is about 190 x 95 um
-(2:1, long side east-west). The outline is set from the first synthesis and
-fixed at RTL freeze. It contains 24 ``fakeregfile_32x46`` macros. Signals
+PAM4 lane, and the DSP places eight copies. The die is 211.68 x 108.00 um
+(2:1, long side east-west), set from the first synthesis of the full RTL. It contains 24 ``fakeregfile_32x46`` macros. Signals
 route on M1 to M7, and M8 and M9 carry the block's supply straps, so no DSP
 signal routes across a copy. The lane mapper abuts the west edge, and the
 DAC codes leave on the east edge toward the serializer at the die edge.
@@ -72,7 +71,7 @@ core's configuration, and no trigger is sent for the capture hold-off. The
 effect of each reset is described in the specification, section 5.2.
 
 A lane is idled by holding ``sym_idle`` high. The root clock gate closes
-after eight idle inputs, and the idle power figure is measured in that
+after nine idle inputs, and the idle power figure is measured in that
 state. The gate is held open while the core is in reset, so a lane kept in
 reset draws more than the idle figure.
 

@@ -323,12 +323,10 @@ proc pad_scan_inputs {block buffer margin_ps report_file} {
     if {$slack eq "" || $slack eq "INF" || $slack >= $margin_ps} {
       continue
     }
-    set name [get_full_name $pin]
-    set inst [$block findInst [file dirname $name]]
-    set iterm [$inst findITerm SI]
-    set net [$iterm getNet]
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    set net [get_full_name [get_nets -of_objects $pin]]
     lassign [$inst getLocation] x y
-    insert_buffer -buffer_cell $buffer -net [$net getName] -load_pins $pin \
+    insert_buffer -buffer_cell $buffer -net $net -load_pins $pin \
       -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
       -buffer_name scan_hold_pad -net_name scan_hold_pad
     incr padded

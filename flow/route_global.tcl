@@ -38,7 +38,7 @@ set_dont_use $DONT_USE_CELLS
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -setup_margin $SETUP_MARGIN_PS -repair_tns 100
-repair_timing -hold -hold_margin $HOLD_MARGIN_PS -max_buffer_percent $HOLD_BUFFER_PERCENT
+repair_timing -hold -hold_margin $HOLD_MARGIN_PS -max_buffer_percent $HOLD_BUFFER_PERCENT -max_iterations $HOLD_ITERATIONS
 
 global_route -start_incremental
 detailed_placement

@@ -125,7 +125,7 @@ signoff: final
 	signoff run signoff/txlin.toml --out build/signoff
 
 signoff-ci:
-	signoff run signoff/txlin.toml --only lock,design,bench --out build/signoff-ci
+	signoff run signoff/txlin.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff-ci
 
 signoff-early: place
 	signoff run signoff/txlin.toml --early $(PLACED_DB) --out build/signoff-early

@@ -31,14 +31,14 @@ cts: place
 grt: cts
 	@IN_DB=$(CTS_DB) OUT_DB=$(GRT_DB) $(STAGE) grt \
 	  --in "$(CTS_DB) $(FLOW_SDC) flow/route_global.tcl flow/clock_tools.tcl flow/layout_settings.tcl" \
-	  --vars "$(BACKEND_VARS)" \
+	  --vars "$(BACKEND_VARS) SIGNAL_LAYERS" \
 	  --out "$(GRT_DB)" -- \
 	  $(OPENROAD) flow/route_global.tcl
 
 route: grt
 	@IN_DB=$(GRT_DB) OUT_DB=$(ROUTE_DB) $(STAGE) route \
 	  --in "$(GRT_DB) $(FLOW_SDC) flow/route_detail.tcl flow/clock_tools.tcl flow/layout_settings.tcl" \
-	  --vars "$(BACKEND_VARS)" \
+	  --vars "$(BACKEND_VARS) SIGNAL_LAYERS" \
 	  --out "$(ROUTE_DB)" -- \
 	  $(OPENROAD) flow/route_detail.tcl
 

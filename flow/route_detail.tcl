@@ -24,14 +24,15 @@ source $::env(RC_SETUP)
 # Detailed route
 # ----------------------------------------------------------------------------
 
-set_routing_layers -signal $SIGNAL_LAYER_MIN-$SIGNAL_LAYER_MAX -clock $CLOCK_LAYER_MIN-$SIGNAL_LAYER_MAX
-set_global_routing_layer_adjustment $SIGNAL_LAYER_MIN-$SIGNAL_LAYER_MAX $ROUTING_ADJUST
+set signal_layers [require_env SIGNAL_LAYERS]
+set_routing_layers -signal [join $signal_layers -] -clock $CLOCK_LAYER_MIN-[lindex $signal_layers end]
+set_global_routing_layer_adjustment [join $signal_layers -] $ROUTING_ADJUST
 global_route -congestion_report_file $reports/8_congestion.rpt
 
 set start [clock seconds]
 detailed_route \
-  -bottom_routing_layer $SIGNAL_LAYER_MIN \
-  -top_routing_layer $SIGNAL_LAYER_MAX \
+  -bottom_routing_layer [lindex $signal_layers 0] \
+  -top_routing_layer [lindex $signal_layers end] \
   -output_drc $reports/8_route_drc.rpt \
   -droute_end_iter 64 \
   -save_guide_updates \
@@ -42,7 +43,13 @@ set seconds [expr {[clock seconds] - $start}]
 # Fill
 # ----------------------------------------------------------------------------
 
-filler_placement $FILL_CELLS
+set fill_cells {}
+foreach flavour {L SL} {
+  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fill_cells ${cell}_ASAP7_75t_$flavour
+  }
+}
+filler_placement $fill_cells
 global_connect
 check_placement -verbose
 

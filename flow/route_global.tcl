@@ -23,8 +23,9 @@ source $::env(RC_SETUP)
 # Global route
 # ----------------------------------------------------------------------------
 
-set_routing_layers -signal $SIGNAL_LAYER_MIN-$SIGNAL_LAYER_MAX -clock $CLOCK_LAYER_MIN-$SIGNAL_LAYER_MAX
-set_global_routing_layer_adjustment $SIGNAL_LAYER_MIN-$SIGNAL_LAYER_MAX $ROUTING_ADJUST
+set signal_layers [require_env SIGNAL_LAYERS]
+set_routing_layers -signal [join $signal_layers -] -clock $CLOCK_LAYER_MIN-[lindex $signal_layers end]
+set_global_routing_layer_adjustment [join $signal_layers -] $ROUTING_ADJUST
 
 set start [clock seconds]
 pin_access

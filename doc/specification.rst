@@ -494,3 +494,11 @@ The requirements on the DSP top, among them the ADC's latency bound, the
 ring manager, the placement of the copies, the bump assumption of the IR
 analysis and the reset lengths, are given in TXLIN transmit linearizer:
 integration notes.
+
+13 RTL freeze
+=============
+
+The RTL is frozen at commit ``cf1f8d4``, with POST_TAPS 1 and the outline
+of section 9. After the freeze, an RTL change needs a reason from a
+report, a review finding or a failing test, and is recorded with the run
+that called for it.

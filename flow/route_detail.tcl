@@ -31,8 +31,6 @@ global_route -congestion_report_file $reports/8_congestion.rpt
 
 set start [clock seconds]
 detailed_route \
-  -bottom_routing_layer [lindex $signal_layers 0] \
-  -top_routing_layer [lindex $signal_layers end] \
   -output_drc $reports/8_route_drc.rpt \
   -droute_end_iter 64 \
   -save_guide_updates \

@@ -65,3 +65,25 @@ ir: place
 	  --vars "$(PLATFORM_VARS) LIBS_TYPICAL SUPPLY_LAYERS FLOW_SDC REPORT_DIR" \
 	  --out "$(REPORT_DIR)/6_ir.rpt $(REPORT_DIR)/6_sources.toml" -- \
 	  $(OPENROAD) flow/ir_estimate.tcl
+
+# ----------------------------------------------------------------------------
+# Hand-off views: LEF, netlist, SPEF, Liberty and SDC per mode and corner
+# ----------------------------------------------------------------------------
+
+VIEW_DIR     = $(BUILD_DIR)/views
+VIEW_CORNERS = SLOW TYPICAL FAST
+VIEW_MODES   = func shift
+
+.PHONY: views
+views: final
+	@for mode in $(VIEW_MODES); do \
+	  for corner in $(VIEW_CORNERS); do \
+	    sdc=$$( [[ $$mode == func ]] && echo $(FUNC_SDC) || echo $(SHIFT_SDC) ); \
+	    IN_DB=$(FINAL_DB) VIEW_DIR=$(VIEW_DIR) VIEW_MODE=$$mode VIEW_CORNER=$$corner VIEW_SDC=$$sdc \
+	    RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules $(STAGE) views_$${mode}_$$corner \
+	      --in "$(FINAL_DB) $$sdc flow/views.tcl" \
+	      --vars "$(PLATFORM_VARS) LIBS_$$corner" \
+	      --out "$(VIEW_DIR)/txlin_$${mode}_$$corner.lib" -- \
+	      $(OPENROAD) flow/views.tcl || exit 1; \
+	  done; \
+	done

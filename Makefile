@@ -121,8 +121,13 @@ flow: final
 check-floorplan: place
 	openroad -python -exit flow/check_floorplan.py $(PLACED_DB)
 
-signoff: final
-	signoff run signoff/txlin.toml --out build/signoff
+include signoff/checks.mk
+
+# The sign-off command first, then the project's own checks, which read
+# the parasitics it extracts. Both run even when the first fails.
+signoff: final views
+	status=0; signoff run signoff/txlin.toml -j $(NUM_THREADS) || status=1; \
+	$(MAKE) own-checks || status=1; exit $$status
 
 signoff-ci:
 	signoff run signoff/txlin.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff-ci

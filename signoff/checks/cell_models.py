@@ -100,8 +100,11 @@ def main():
             out.append(f"module {base}_ASAP7_75t_{flavour} ({port_text});{body}endmodule")
         for base in PHYSICAL:
             out.append(f"module {base}_ASAP7_75t_{flavour};\nendmodule")
-    Path(args.out).parent.mkdir(parents=True, exist_ok=True)
-    Path(args.out).write_text("\n\n".join(out) + "\n")
+    text = "\n\n".join(out) + "\n"
+    target = Path(args.out)
+    target.parent.mkdir(parents=True, exist_ok=True)
+    if not target.is_file() or target.read_text() != text:
+        target.write_text(text)
     print(f"cell_models: {len(modules)} cells in {len(FLAVOURS)} flavours written to {args.out}")
 
 

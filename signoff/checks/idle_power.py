@@ -11,6 +11,7 @@ import sys
 from pathlib import Path
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from netlist import write_netlist  # noqa: E402
 from result import cannot_measure, figure, finish  # noqa: E402
 
 NAME = "idle_power_ratio_pct"
@@ -25,7 +26,6 @@ TRACE = ROOT / "tests/cases/power_trace.vlt"
 WINDOW_LINE = re.compile(r"^power_window: (\w+) window ([\d.]+) to ([\d.]+) ns$")
 POWER_ROW = re.compile(r"^(Sequential|Combinational|Clock|Macro|Pad|Total)\s+"
                        r"(\S+)\s+(\S+)\s+(\S+)\s+(\S+)")
-ANNOTATION_ROW = re.compile(r"^\s*(\S.*?)\s+(\d+)\s+(\d+)\s+(\d+)\s*$")
 
 
 def run(command, log, seconds, env=None, cwd=ROOT):
@@ -75,13 +75,18 @@ def trim_saif(path, start_ns, end_ns):
 
 
 def clock_toggles(path):
-    """Toggle count of the clk_core port inside the design's scope."""
-    text = path.read_text()
-    match = re.search(r"\(INSTANCE dut\s*\(NET.*?\(clk_core \(T0 \d+\) \(T1 \d+\)[^)]*\)[^)]*\)[^)]*\)[^)]*\)"
-                      r"\s*\(TC (\d+)\)", text, re.S)
-    if not match:
-        cannot_measure(NAME, LIMIT_PCT, f"{path} holds no clk_core net under dut")
-    return int(match.group(1))
+    """Toggle count of the clk_core port, the first net of that name under dut."""
+    in_design = False
+    with open(path) as handle:
+        for line in handle:
+            text = line.strip()
+            if text.startswith("(INSTANCE dut"):
+                in_design = True
+            elif in_design and text.startswith("(clk_core ("):
+                match = re.search(r"\(TC (\d+)\)", text)
+                if match:
+                    return int(match.group(1))
+    cannot_measure(NAME, LIMIT_PCT, f"{path} holds no clk_core net under dut")
 
 
 # ----------------------------------------------------------------------------
@@ -104,12 +109,16 @@ def power_of(text, log):
 
 
 def annotated_pct(text, log):
+    """Share of pins annotated, from report_activity_annotation."""
+    counts = {}
     for line in text.splitlines():
-        match = ANNOTATION_ROW.match(line)
-        if match and match.group(1).lower().startswith("total"):
-            pins, annotated = int(match.group(2)), int(match.group(3))
-            return 100.0 * annotated / pins if pins else 0.0
-    cannot_measure(NAME, LIMIT_PCT, f"no activity annotation total in {log}")
+        match = re.match(r"^(saif|vcd|unannotated)\s+(\d+)$", line.strip())
+        if match:
+            counts[match.group(1)] = int(match.group(2))
+    if "unannotated" not in counts or len(counts) < 2:
+        cannot_measure(NAME, LIMIT_PCT, f"no activity annotation counts in {log}")
+    annotated = sum(count for source, count in counts.items() if source != "unannotated")
+    return 100.0 * annotated / (annotated + counts["unannotated"])
 
 
 def main():
@@ -119,7 +128,7 @@ def main():
     parser.add_argument("--kit", required=True, help="the platform's verilog/stdcell folder")
     parser.add_argument("--work", required=True)
     parser.add_argument("--window-ns", type=float, default=2000.0)
-    parser.add_argument("--netlist", help="simulate this netlist in place of the database's (self-test)")
+    parser.add_argument("--idle-activity", help="trimmed SAIF taken as the idle run's activity (self-test)")
     args = parser.parse_args()
 
     work = Path(args.work).resolve()
@@ -133,16 +142,19 @@ def main():
 
     # Netlist, cell models and the testbench build
     netlist = work / "txlin.v"
-    env = dict(os.environ, CHECK_DB=str(Path(args.db).resolve()), CHECK_NETLIST=str(netlist))
-    run(["openroad", "-no_init", "-exit", str(HERE / "write_netlist.tcl")], work / "netlist.log", 600, env)
-    if args.netlist:
-        netlist = Path(args.netlist).resolve()
-        print(f"simulating {netlist} in place of the database's netlist")
+    try:
+        renamed = write_netlist(args.db, netlist, work / "netlist.log")
+    except (RuntimeError, subprocess.TimeoutExpired) as error:
+        cannot_measure(NAME, LIMIT_PCT, str(error))
+    if renamed:
+        print(f"note: {len(renamed)} nets share a name with an instance and were renamed (first {renamed[0]})")
     cells = work / "asap7_cells.v"
     run([sys.executable, str(HERE / "cell_models.py"), "--kit", args.kit, "--out", str(cells)],
         work / "cells.log", 120)
     objects = work / "obj"
-    run(["verilator", "--binary", "--timing", "--trace-saif", "-Wno-fatal", "-Wno-lint", "-Wno-style",
+    # Yosys names most nets and cells _NNN_, and Verilator leaves such names
+    # out of the trace unless told otherwise.
+    run(["verilator", "--binary", "--timing", "--trace-saif", "--trace-underscore", "-Wno-fatal", "-Wno-lint", "-Wno-style",
          "--timescale", "1ns/1ps", "-j", "1", "--build-jobs", "4", "-CFLAGS", "-O1",
          "--top-module", "txlin_tb", "-I" + str(ROOT / "tb"), "-Mdir", str(objects), str(TRACE),
          *[str(ROOT / name) for name in BENCH], str(WINDOW), str(netlist), str(cells)],
@@ -152,11 +164,19 @@ def main():
     figures = {}
     for kind in ("idle", "workload"):
         activity = work / f"{kind}.saif"
-        log = work / f"{kind}.log"
-        text = run([str(objects / "Vtxlin_tb"), f"+test={kind}", f"+power_window={kind}",
-                    f"+power_activity={activity}", f"+power_ns={args.window_ns}"], log, 3600)
-        start_ns, end_ns = window_of(text, kind, log)
-        trim_saif(activity, start_ns, end_ns)
+        if kind == "idle" and args.idle_activity:
+            activity = Path(args.idle_activity).resolve()
+            duration = re.search(r"\(DURATION (\d+)\)", activity.read_text()[:2000])
+            if not duration:
+                cannot_measure(NAME, LIMIT_PCT, f"{activity} has no duration")
+            start_ns, end_ns = 0.0, int(duration.group(1)) / 1000.0
+            print(f"idle: activity taken from {activity}, not simulated")
+        else:
+            log = work / f"{kind}.log"
+            text = run([str(objects / "Vtxlin_tb"), f"+test={kind}", f"+power_window={kind}",
+                        f"+power_activity={activity}", f"+power_ns={args.window_ns}"], log, 3600)
+            start_ns, end_ns = window_of(text, kind, log)
+            trim_saif(activity, start_ns, end_ns)
         toggles = clock_toggles(activity)
         expected = 2.0 * (end_ns - start_ns) / CORE_PERIOD_NS
         if abs(toggles - expected) > 0.02 * expected:

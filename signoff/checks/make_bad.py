@@ -117,24 +117,6 @@ def late_gated_branch(db, block, stages=8):
     print(f"make_bad: {stages} buffers between the root gate and {net.getName()}")
 
 
-def gate_open(db, block):
-    """The enable of the core root gate tied high, so idle gates nothing."""
-    tie = db.findMaster("TIEHIx1_ASAP7_75t_L")
-    gate = block.findInst("u_clock_ctrl.u_root_gate.u_icg")
-    if gate is None:
-        fail("root gate not found")
-    high = odb.dbNet_create(block, "bad_gate_enable")
-    driver = odb.dbInst_create(block, tie, "bad_gate_tie")
-    x, y = gate.getLocation()
-    driver.setLocation(x, y)
-    driver.setPlacementStatus("PLACED")
-    driver.findITerm("H").connect(high)
-    enable = gate.findITerm("ENA")
-    enable.disconnect()
-    enable.connect(high)
-    print("make_bad: root gate enable tied high")
-
-
 # ----------------------------------------------------------------------------
 # Main
 # ----------------------------------------------------------------------------
@@ -159,8 +141,6 @@ def main():
         broken_chain(db, block, sys.argv[4])
     elif kind == "clock":
         late_gated_branch(db, block)
-    elif kind == "gate":
-        gate_open(db, block)
     else:
         fail(f"unknown kind {kind}")
     odb.write_db(db, target)

@@ -65,4 +65,4 @@ if {[string match *.saif $activity]} {
   read_vcd -scope $scope $activity
 }
 report_activity_annotation
-report_power
+report_power -digits 5

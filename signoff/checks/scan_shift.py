@@ -13,6 +13,7 @@ import sys
 from pathlib import Path
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from netlist import write_netlist  # noqa: E402
 from result import cannot_measure, figure, finish  # noqa: E402
 
 NAME = "scan_shift_mismatches"
@@ -203,8 +204,12 @@ def main():
 
     # Netlist and cell models
     netlist = work / "txlin.v"
-    env = dict(os.environ, CHECK_DB=str(Path(args.db).resolve()), CHECK_NETLIST=str(netlist))
-    run(["openroad", "-no_init", "-exit", str(HERE / "write_netlist.tcl")], work / "netlist.log", 600, env)
+    try:
+        renamed = write_netlist(args.db, netlist, work / "netlist.log")
+    except (RuntimeError, subprocess.TimeoutExpired) as error:
+        cannot_measure(NAME, LIMIT, str(error))
+    if renamed:
+        print(f"note: {len(renamed)} nets share a name with an instance and were renamed (first {renamed[0]})")
     cells = work / "asap7_cells.v"
     run([sys.executable, str(HERE / "cell_models.py"), "--kit", args.kit, "--out", str(cells)],
         work / "cells.log", 120)

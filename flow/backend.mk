@@ -47,12 +47,12 @@ route: grt
 # ----------------------------------------------------------------------------
 
 final: route
-	@$(STAGE) final \
-	  --in "$(ROUTE_DB) $(basename $(ROUTE_DB)).def flow/stream_gds.sh" \
-	  --vars "PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEF DESIGN_TOP" \
+	@IN_DB=$(ROUTE_DB) OUT_DB=$(FINAL_DB) $(STAGE) final \
+	  --in "$(ROUTE_DB) flow/finish.tcl flow/stream_gds.sh" \
+	  --vars "PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEF DESIGN_TOP NUM_THREADS" \
 	  --out "$(FINAL_DB) $(FINAL_GDS)" -- \
-	  bash -c 'set -e; mkdir -p $(FINAL_DIR); cp $(ROUTE_DB) $(FINAL_DB); \
-	    bash flow/stream_gds.sh $(basename $(ROUTE_DB)).def $(FINAL_GDS)'
+	  bash -c 'set -e; mkdir -p $(FINAL_DIR); $(OPENROAD) flow/finish.tcl; \
+	    bash flow/stream_gds.sh $(basename $(FINAL_DB)).def $(FINAL_GDS)'
 
 # ----------------------------------------------------------------------------
 # Static IR estimate on the placed database

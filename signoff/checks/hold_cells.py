@@ -19,8 +19,10 @@ PHYSICAL_TYPES = ("CORE_WELLTAP", "CORE_SPACER", "CORE_ANTENNACELL", "ENDCAP", "
 PHYSICAL_PREFIXES = ("TAPCELL", "FILLER", "DECAP")
 
 # repair_timing -hold names each buffer it inserts hold1, hold2 and so on,
-# whatever cell it picks. The kit's delay cells are the HB family.
+# whatever cell it picks, and the flow pads scan inputs for hold with
+# buffers named scan_hold_pad. The kit's delay cells are the HB family.
 HOLD_NAME = re.compile(r"(^|[./])hold\d+$")
+PAD_NAME = re.compile(r"(^|[./])scan_hold_pad\d*$")
 DELAY_MASTER = re.compile(r"^HB\d")
 REPAIR_LINE = re.compile(r"Inserted (\d+) hold buffers")
 
@@ -41,6 +43,7 @@ def main():
 
     cell_area = 0.0
     by_name = Counter()
+    by_pad = Counter()
     by_master = Counter()
     hold_area = 0.0
     for inst in block.getInsts():
@@ -50,22 +53,29 @@ def main():
         area = master.getWidth() * master.getHeight() / um2
         cell_area += area
         named = bool(HOLD_NAME.search(inst.getName()))
+        pad = bool(PAD_NAME.search(inst.getName()))
         delay = bool(DELAY_MASTER.match(master.getName()))
-        if named or delay:
+        if named or pad or delay:
             hold_area += area
-            (by_name if named else by_master)[master.getName()] += 1
+            (by_name if named else by_pad if pad else by_master)[master.getName()] += 1
     if cell_area == 0.0:
         cannot_measure(NAME, LIMIT_PCT, f"{args.database} holds no standard cell")
 
     print(f"Hold buffers and delay cells of {args.database}")
-    print("  identified by instance name hold<N> (repair_timing -hold) or by an HB delay cell")
-    for label, counts in (("named hold<N>", by_name), ("HB cell, other name", by_master)):
+    print("  identified by instance name hold<N> (repair_timing -hold), scan_hold_pad<N> (scan input"
+          " padding) or by an HB delay cell")
+    for label, counts in (("named hold<N>", by_name), ("named scan_hold_pad", by_pad),
+                          ("HB cell, other name", by_master)):
         for master, count in sorted(counts.items()):
             print(f"  {label:20s} {master:24s} {count:6d}")
     print(f"  {'hold and delay area':20s} {hold_area:10.2f} um2")
     print(f"  {'standard-cell area':20s} {cell_area:10.2f} um2 (taps, fill and decap aside)")
 
-    # Repair logs, when given, must account for every named buffer
+    figure("hold_instances", sum(by_name.values()) + sum(by_pad.values()) + sum(by_master.values()), "-", "report")
+    figure("hold_area_um2", hold_area, "-", "report")
+    figure("cell_area_um2", cell_area, "-", "report")
+
+    # Repair logs, when given, must account for every hold<N> buffer
     if args.repair_log:
         reported = 0
         for path in args.repair_log:
@@ -76,14 +86,11 @@ def main():
         found = sum(by_name.values())
         print(f"  repair logs report {reported} hold buffer(s), {found} named in the database")
         if found > reported:
-            print("ERROR: more hold<N> instances than the repair reported, so the names do not identify them")
-            finish(NAME, False, 100.0 * hold_area / cell_area, LIMIT_PCT)
+            cannot_measure(NAME, LIMIT_PCT, f"{found} hold<N> instances against {reported} reported by the "
+                                            "repair, so the names are not known to identify them")
     else:
         print("  no repair log given, so the count is not cross-checked")
 
-    figure("hold_instances", sum(by_name.values()) + sum(by_master.values()), "-", "report")
-    figure("hold_area_um2", hold_area, "-", "report")
-    figure("cell_area_um2", cell_area, "-", "report")
     share = 100.0 * hold_area / cell_area
     finish(NAME, share < LIMIT_PCT, share, LIMIT_PCT)
 

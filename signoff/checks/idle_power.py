@@ -155,7 +155,7 @@ def main():
     # Yosys names most nets and cells _NNN_, and Verilator leaves such names
     # out of the trace unless told otherwise.
     run(["verilator", "--binary", "--timing", "--trace-saif", "--trace-underscore", "-Wno-fatal", "-Wno-lint", "-Wno-style",
-         "--timescale", "1ns/1ps", "-j", "1", "--build-jobs", "4", "-CFLAGS", "-O1",
+         "--timescale", "1ns/1ps", "-j", "1", "--build-jobs", "4", "-CFLAGS", "-O0",
          "--top-module", "txlin_tb", "-I" + str(ROOT / "tb"), "-Mdir", str(objects), str(TRACE),
          *[str(ROOT / name) for name in BENCH], str(WINDOW), str(netlist), str(cells)],
         work / "build.log", 5400)

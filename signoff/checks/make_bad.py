@@ -4,9 +4,13 @@
 
 import csv
 import math
+import os
 import sys
 
 import odb
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from hold_cells import DELAY_MASTER, HOLD_NAME, PAD_NAME  # noqa: E402
 
 PHYSICAL_TYPES = ("CORE_WELLTAP", "CORE_SPACER", "CORE_ANTENNACELL")
 PHYSICAL_PREFIXES = ("TAPCELL", "FILLER", "DECAP")
@@ -36,7 +40,9 @@ def hold_buffers(db, block):
     """Just enough hold<N> buffers to reach 10% of the cell area."""
     buffer = db.findMaster("BUFx2_ASAP7_75t_L")
     cells = sum(area(inst.getMaster()) for inst in logic_insts(block))
-    held = sum(area(inst.getMaster()) for inst in logic_insts(block) if inst.getName().startswith("hold"))
+    held = sum(area(inst.getMaster()) for inst in logic_insts(block)
+               if HOLD_NAME.search(inst.getName()) or PAD_NAME.search(inst.getName())
+               or DELAY_MASTER.match(inst.getMaster().getName()))
     count = max(1, math.ceil((0.1 * cells - 1.1 * held) / (0.9 * area(buffer))))
     while (held + count * area(buffer)) < 0.1 * (cells + count * area(buffer)):
         count += 1

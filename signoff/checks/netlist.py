@@ -10,6 +10,8 @@ from pathlib import Path
 HERE = Path(__file__).resolve().parent
 INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+ |\w+)\s*\(", re.M)
 WIRE = re.compile(r"^\s*wire\s+(?:\[[^\]]*\]\s*)?(\w+);", re.M)
+IDENTIFIER = re.compile(r"\\\S+\s|(?<![\w$])[A-Za-z_][\w$]*")
+DECLARATION = re.compile(r"^(\s*\w+\s+)(\w+)_net(\s*\()", re.M)
 
 
 def write_netlist(database, netlist, log, seconds=600):
@@ -28,13 +30,16 @@ def write_netlist(database, netlist, log, seconds=600):
 
     text = written.read_text()
     instances = {match.group(2) for match in INSTANCE.finditer(text) if match.group(1) != "module"}
-    clashes = sorted(set(WIRE.findall(text)) & instances)
-    for name in clashes:
-        text = re.sub(rf"(?<![\w\\$]){re.escape(name)}(?![\w$])", f"{name}_net", text)
-        text = re.sub(rf"^(\s*\w+\s+){re.escape(name)}_net(\s*\()", rf"\g<1>{name}\g<2>", text, flags=re.M)
+    clashes = set(WIRE.findall(text)) & instances
+    if clashes:
+        # Escaped names are matched whole, so that no part of one is renamed.
+        text = IDENTIFIER.sub(lambda match: match.group(0) + "_net" if match.group(0) in clashes
+                              else match.group(0), text)
+        text = DECLARATION.sub(lambda match: match.group(1) + match.group(2) + match.group(3)
+                               if match.group(2) in clashes else match.group(0), text)
     # An unchanged netlist keeps its time stamp, so the simulator builds
     # are not repeated.
     if not Path(netlist).is_file() or Path(netlist).read_text() != text:
         Path(netlist).write_text(text)
     written.unlink()
-    return clashes
+    return sorted(clashes)

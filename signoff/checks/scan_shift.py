@@ -27,11 +27,10 @@ SUMMARY = re.compile(r"^scan_shift out_compared=(\d+) out_mismatches=(\d+) "
 HALF_NS = 5
 
 
-def run(command, log, seconds, env=None):
+def run(command, log, seconds):
     try:
         with open(log, "w") as handle:
-            done = subprocess.run(command, cwd=ROOT, stdout=handle, stderr=subprocess.STDOUT,
-                                  timeout=seconds, env=env)
+            done = subprocess.run(command, cwd=ROOT, stdout=handle, stderr=subprocess.STDOUT, timeout=seconds)
     except FileNotFoundError:
         cannot_measure(NAME, LIMIT, f"{command[0]} is not installed")
     except subprocess.TimeoutExpired:

@@ -384,3 +384,36 @@ clock to output and drive. The OpenSTA run gives 46 ps from clock to QN for
 SDFHx1 into 10 fF at SS, so at the 350 ps insertion limit and 5% OCV about
 10 ps remain for the wire. This closes only with the DAC code registers at
 the pins. The run covered one cell and no wire.
+
+6 Changes after the specification
+=================================
+
+The changes made to the design after the specification was reviewed are
+listed below, with the case that was worked through for each and the run
+that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 44 34
+
+   * - Change
+     - Case worked through
+     - Covered by
+   * - E5 registers the interpolation product, and the latency grows from
+       7 to 8 cycles
+     - The half, fraction, valid bit, capture window and position are each
+       delayed one more stage, the root gate closes after nine idle inputs,
+       and the previous-cycle spline values are qualified by the valid bit
+       of E7. The latency stays within the limit of 12.
+     - ``+test=workload`` (latency 8), ``+test=idle``, ``+test=datapath``
+   * - each sample holds its own copy of the post-filter coefficients
+     - A coefficient change reaches the products one cycle later, so the
+       codes of the next 9 cycles may mix old and new coefficients, as the
+       interface description states.
+     - ``+test=datapath`` (change in mid-traffic)
+   * - a record and a strobe held during the rewrite after a monitor reset
+       are paired at once
+     - The pair updates the temperature alone and touches neither the sums
+       nor the read path, which the rewrite holds, so the trigger interval
+       holds through the rewrite.
+     - ``+test=reset_min``, ``+test=reset_mon``

@@ -15,46 +15,70 @@ flat, so sign-off's timing is already flat timing.
 
 ## Targets and results
 
-The figures below come from commit `cf1f8d4` of the RTL (frozen, see
-below) and the runs named beside them. Timing figures of the flow are the
-flow's own reports with estimated parasitics; sign-off's figures, from
-extracted parasitics, are in the last section. Figures that rest on the
-SRAM's typical-only timing view are estimates.
+The figures below come from the RTL of commit `cf1f8d4` (frozen, see
+below), built by the flow as committed up to the README's own commit, and
+from the runs named beside them. Timing figures of the flow are its own
+reports with estimated parasitics. Figures that rest on the SRAM's
+typical-only timing view are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | throughput (`bench_symbols_per_cycle`) | at least 24 | 24 | bench `workload` |
 | latency (`bench_latency_cycles`) | at most 12 | 8 | bench `workload` |
-| instances at the first synthesis | about 50,000 (POST_TAPS 1 to 3) | 62,861 at POST_TAPS 1 | R01, `build/txlin/reports/synth.rpt` |
+| instances at the first synthesis | about 50,000 (POST_TAPS 1 to 3) | 62,861 at POST_TAPS 1 | R01, `synth.rpt` |
 | placed setup at SS, ideal clocks | WNS no worse than -45 ps | 0.0 ps, TNS 0 | R06 |
-| setup at SS after the tree | 0 | +4.7 ps | `6_cts.rpt` |
-| setup and hold after global route | 0 | +2.9 ps, hold +6.1 ps | `7_grt.rpt` |
-| global route overflow | 0 | 0 | `7_grt.rpt` |
 | static IR drop, placed estimate | 3% per rail | 1.35% VDD, 1.42% VSS | R06 |
-| clk_core insertion at SS | at most 350 ps | 338 ps (RAM read clock) | `6_cts.odb`, estimated wires |
-| clk_core skew at SS, RAM pins included | at most 80 ps | 88 ps (registers alone 70 ps) | `6_cts.odb`, estimated wires |
-| clk_mon skew at SS | at most 80 ps | 83 ps registers, 107 ps with RAM write clocks | `6_cts.odb`, estimated wires |
-| clk_ring skew at SS | at most 80 ps | 6 ps | `6_cts.odb`, estimated wires |
-| core branches matched | within 30 ps | 5.5 ps mean to mean | `6_branches.rpt` |
+| setup and hold after the tree | 0 | +4.7 ps, hold +7.6 ps | R08 |
+| setup and hold after global route | 0 | +2.9 ps, hold +6.1 ps | R08 |
+| global route overflow | 0 | 0 | R08 |
 | scan chains | 16, within 5% | 16 x 534 flops, 0% | `scan_stitch.rpt` |
+| clk_core insertion at SS | at most 350 ps | 376.2 ps (miss) | own check, global-routed database |
+| clk_core skew at SS, RAM pins included | at most 80 ps | 83.7 ps (miss) | own check, global-routed database |
+| clk_mon and clk_ring skew at SS | at most 80 ps | 101.7 ps (miss) and 5.9 ps | own check, global-routed database |
+| core branches at the port registers | within 30 ps | 4.5 ps at SS, 3.2 at TT, 2.1 at FF | own check, global-routed database |
+| hold buffers and delay cells | under 10% of cell area | 4.24% (check fails, see below) | own check, global-routed database |
+| idle power against the workload's | at most 15% | 22.1% (miss) | own check, global-routed database |
+| SLVT share | at most 25% | 2.0% | own check, global-routed database |
+| scan shift through all chains | no mismatch | 0 of 8,688 bits | own check, global-routed database |
+| four-state RTL simulation | no unknown control output | 0 | own check |
+
+The clock, power and hold figures of the own checks are from the
+global-routed database with parasitics estimated from placement, since
+detailed routing had not finished when they were made.
+
+## Sign-off
+
+`signoff run --only lock,design,bench,coverage,mutants` passes (CI), and
+`signoff run --early` on the placed database passes its five checks. On
+the netlist of the global-routed database, `size`, `structure`,
+`crossings`, `equiv` and `rtl` pass, and `gatesim` passes 18 of 20 items:
+the `reset_min` run fails on both netlists from the all-ones start. No
+full `signoff run` on a routed GDS has been made yet. Every known miss
+stands in `signoff/pending` with its figure.
 
 ## Closed and open
 
-Closed: the specification, interface and review table; the reference
-model; the full RTL; the testbench (ten runs, all passing on the RTL, with
-coverage and mutants passing); POST_TAPS chosen at 1; the flow through
-placement within the setup target; the first IR estimate; clock trees and
-global routing with setup and hold met on estimated parasitics.
+Closed: the specification, interface, integration notes and review
+table; the reference model; the full RTL (frozen); the testbench, ten
+runs passing on the RTL, with coverage and mutants passing; POST_TAPS set
+to 1 from the first synthesis; the flow through placement within the
+setup target; the first IR estimate; clock trees and global routing with
+setup and hold met on estimated parasitics; the project's own checks,
+each seen to fail on a bad input.
 
 Open:
 
-- detailed routing, fill, GDS and the first full `signoff run` in both
-  modes (under way; see `signoff/pending` for every miss and its figure);
-- clk_core skew with the RAM read clocks (88 ps) and clk_mon skew (83 ps)
-  over the 80 ps target;
-- the project's own sign-off scripts under `make signoff` are being
-  brought up;
-- the hand-off views (LEF, Liberty per mode) are not written yet.
+- detailed routing, fill and GDS, and then the first full `signoff run`
+  in both modes at every corner;
+- clk_core insertion (376 ps) and the clk_core and clk_mon skews over
+  their targets;
+- idle power at 22.1% of the workload's, because the core configuration
+  copy and the capture pipeline run on the free branch through idle;
+- the netlist simulation of `reset_min` from the all-ones start;
+- the hold-cell check, which cannot confirm its count against the tree
+  stage's log;
+- the hand-off views, written by `make views` once the final database
+  exists.
 
 The design is not signed off.
 

@@ -269,6 +269,7 @@ module txlin_tb;
       record_discarded[n]   = 1'b0;
       record_strobed[n]     = 1'b1;
       record_closes[n]      = 1'b0;
+      record_unpaired[n]    = 1'b0;
       record_time[n]        = -INFINITE;
       record_strobe_time[n] = 0.0;
     end

@@ -114,6 +114,7 @@ bit          record_uncertain   [RECORDS];
 bit          record_discarded   [RECORDS];
 bit          record_strobed     [RECORDS];
 bit          record_closes      [RECORDS];
+bit          record_unpaired    [RECORDS];
 realtime     record_time        [RECORDS];
 realtime     record_strobe_time [RECORDS];
 
@@ -506,6 +507,8 @@ function automatic void trigger_rise_checks(int c);
     end
     if (!record_strobed[previous]) begin
       bench_error($sformatf("capture: trigger at cycle %0d before the strobe of the previous record", c));
+    end else if (record_unpaired[previous]) begin
+      record_timeout_checks(previous, gap, interval);
     end else if (config_settled() && !record_closes[previous]) begin
       ack_time = record_strobe_time[previous];
       if (ack_time < record_time[previous] + 24.0) ack_time = record_time[previous] + 24.0;
@@ -545,6 +548,7 @@ function automatic void trigger_observe(int c, bit dv, int k, int capture);
   record_discarded[id]   = 1'b0;
   record_strobed[id]     = 1'b0;
   record_closes[id]      = 1'b0;
+  record_unpaired[id]    = 1'b0;
   record_time[id]        = core_now - 0.5 * core_period;
   record_strobe_time[id] = INFINITE;
 

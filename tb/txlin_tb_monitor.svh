@@ -217,8 +217,11 @@ function automatic void engine_strobe(int id, int mon_code, int mon_temp);
   strobes_sent++;
   if (trace) $display("[%0t] trace: strobe for trigger %0d, code %0d, temperature %0d", $realtime, id, mon_code, mon_temp >> 6);
   if (id >= 0 && !record_discarded[id]) begin
-    record_strobed[id]     = 1'b1;
-    record_strobe_time[id] = t;
+    record_strobed[id] = 1'b1;
+    // A strobe ignored in the hold-off after a monitor reset leaves its
+    // record, which crossed after the reset, to the record time-out
+    if (!mon_reset_held && t < mon_holdoff_end) record_unpaired[id] = 1'b1;
+    else record_strobe_time[id] = t;
   end
 
   if (mon_reset_held || t < mon_holdoff_end) begin
@@ -255,6 +258,21 @@ function automatic void engine_strobe(int id, int mon_code, int mon_temp);
   if (complete) begin
     record_closes[id] = 1'b1;
     block_done(t);
+  end
+endfunction
+
+// Trigger after a record that waited for its time-out
+function automatic void record_timeout_checks(int id, int gap, int interval);
+  realtime now;
+  realtime earliest;
+  realtime latest;
+  now      = core_now - 0.5 * core_period;
+  earliest = record_time[id] + RECORD_PAIRED * MON_PERIOD;
+  latest   = record_time[id] + RECORD_LATE * MON_PERIOD + ACK_MARGIN;
+  if (now < earliest) begin
+    bench_error($sformatf("capture: trigger %0d cycles after the last, before the time-out of its record", gap));
+  end else if (config_settled() && gap != interval && now > latest) begin
+    bench_error($sformatf("capture: trigger %0d cycles after the last, later than the time-out of its record", gap));
   end
 endfunction
 

@@ -51,9 +51,9 @@ detailed routing had not finished when they were made.
 `signoff run --only lock,design,bench,coverage,mutants` passes (CI), and
 `signoff run --early` on the placed database passes its five checks. On
 the netlist of the global-routed database, `size`, `structure`,
-`crossings`, `equiv` and `rtl` pass, and `gatesim` passes 18 of 20 items:
-the `reset_min` run fails on both netlists from the all-ones start. No
-full `signoff run` on a routed GDS has been made yet. Every known miss
+`crossings`, `equiv`, `rtl` and `gatesim` (20 of 20 items, both netlists,
+four starts each) pass, after the bench correction of R09. No full
+`signoff run` on a routed GDS has been made yet. Every known miss
 stands in `signoff/pending` with its figure.
 
 ## Closed and open
@@ -74,7 +74,6 @@ Open:
   their targets;
 - idle power at 22.1% of the workload's, because the core configuration
   copy and the capture pipeline run on the free branch through idle;
-- the netlist simulation of `reset_min` from the all-ones start;
 - the hold-cell check, which cannot confirm its count against the tree
   stage's log;
 - the hand-off views, written by `make views` once the final database

@@ -122,7 +122,9 @@ LVT in the first synthesis. The valid bit is taken at E0 as
 flag and the synchronized table-ready flag, and follows the data to
 ``dac_valid`` on the free branch. Every DAC code register loads 0 when the
 valid bit beside it is low, so ``dac_code`` is 0 in every cycle in which
-``dac_valid`` is low.
+``dac_valid`` is low. While ``sym_idle`` is high the symbol registers keep
+their last value, so that the pre-filter logic does not switch behind the
+closed gate.
 
 4 Knot memory
 =============
@@ -498,7 +500,10 @@ integration notes.
 13 RTL freeze
 =============
 
-The RTL is frozen at commit ``cf1f8d4``, with POST_TAPS 1 and the outline
-of section 9. After the freeze, an RTL change needs a reason from a
-report, a review finding or a failing test, and is recorded with the run
-that called for it.
+The RTL was frozen at commit ``cf1f8d4``, with POST_TAPS 1 and the outline
+of section 9. After the freeze, an RTL change needs a reason from a report,
+a review finding or a failing test, and is recorded with the run that
+called for it. One change has been made since: the symbol registers hold
+while the lane is idle, because the idle power check read 22.1% of the
+workload's power against 15%, two thirds of it in logic switching behind
+the closed gate (run record R10).

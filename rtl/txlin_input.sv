@@ -47,8 +47,15 @@ module txlin_input
   // E0 port registers
   // --------------------------------------------------------------------------
 
+  // The symbol registers hold while the lane is idle, so that the
+  // pre-filter logic of every sample stays still behind the closed gate.
   always_ff @(posedge clk) begin
-    levels      <= sym_data;
+    if (!sym_idle) begin
+      levels <= sym_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     levels_prev <= levels[SYMBOLS_W-1 -: 2*LEVEL_W];
   end
 

@@ -8,15 +8,20 @@ from the stage's own report. Area is the standard-cell area of synthesis,
 or the design area of the placed database with the macros. A dash marks a
 figure that the stage does not produce.
 
-===  ==================================  =========  =====  =======  ====  ========  ===  ==========  ======
-Run  Change                              Stage      WNS    TNS      Hold  Overflow  DRC  Area (um2)  Record
-===  ==================================  =========  =====  =======  ====  ========  ===  ==========  ======
-1    first full RTL, POST_TAPS 2         synthesis  -      -        -     -         -    10,383      R01
-2    POST_TAPS 1                         synthesis  -      -        -     -         -    7,982       R01
-3    netlist STA, ideal clocks           synthesis  -111   -        -     -         -    7,982       R02
-4    grid sized on IR (POST_TAPS 2)      placement  -      -        -     0         -    -           R04
-5    density 0.70, no pad (POST_TAPS 2)  placement  -140   -27,800  -     0         -    -           R05
-6    first gpl, POST_TAPS 1, E5 stage    gpl        -71.9  -4,296   -     -         -    -           R03
-7    coefficient copy per sample         gpl        +8.1   0        -     -         -    -           R03
-8    repair after stitching              placed     0.0    0        -     0         -    11,200      R06
-===  ==================================  =========  =====  =======  ====  ========  ===  ==========  ======
+===  ==================================  ==========  =====  =======  ====  ========  ===  ==========  ======
+Run  Change                              Stage       WNS    TNS      Hold  Overflow  DRC  Area (um2)  Record
+===  ==================================  ==========  =====  =======  ====  ========  ===  ==========  ======
+1    first full RTL, POST_TAPS 2         synthesis   -      -        -     -         -    10,383      R01
+2    POST_TAPS 1                         synthesis   -      -        -     -         -    7,982       R01
+3    netlist STA, ideal clocks           synthesis   -111   -        -     -         -    7,982       R02
+4    grid sized on IR (POST_TAPS 2)      placement   -      -        -     0         -    -           R04
+5    density 0.70, no pad (POST_TAPS 2)  placement   -140   -27,800  -     0         -    -           R05
+6    first gpl, POST_TAPS 1, E5 stage    gpl         -71.9  -4,296   -     -         -    -           R03
+7    coefficient copy per sample         gpl         +8.1   0        -     -         -    -           R03
+8    repair after stitching              placed      0.0    0        -     0         -    11,200      R06
+9    pairing during the rewrite          bench       -      -        -     -         -    -           R07
+10   frozen RTL, clock trees             cts         +4.7   0        +7.6  -         -    11,885      R08
+11   frozen RTL, global route            grt         +2.9   0        +6.1  0         -    11,936      R08
+12   bench: strobe in the hold-off       gatesim     -      -        -     -         -    -           R09
+13   symbols held through idle           idle power  -      -        -     -         -    -           R10
+===  ==================================  ==========  =====  =======  ====  ========  ===  ==========  ======

@@ -17,7 +17,8 @@ flat, so sign-off's timing is already flat timing.
 
 The figures below come from the RTL of commit `cf1f8d4` (frozen, see
 below), built by the flow as committed up to the README's own commit, and
-from the runs named beside them. Timing figures of the flow are its own
+from the runs named beside them. The one RTL change since (R10) is not
+yet in these figures: the flow has to be run again from synthesis. Timing figures of the flow are its own
 reports with estimated parasitics. Figures that rest on the SRAM's
 typical-only timing view are estimates.
 
@@ -72,8 +73,9 @@ Open:
   in both modes at every corner;
 - clk_core insertion (376 ps) and the clk_core and clk_mon skews over
   their targets;
-- idle power at 22.1% of the workload's, because the core configuration
-  copy and the capture pipeline run on the free branch through idle;
+- idle power at 22.1% of the workload's on the frozen RTL, two thirds
+  of it pre-filter logic switching behind the closed gate; the symbol
+  registers now hold through idle (R10), not yet measured;
 - the hold-cell check, which cannot confirm its count against the tree
   stage's log;
 - the hand-off views, written by `make views` once the final database
@@ -85,7 +87,8 @@ The design is not signed off.
 
 The RTL was frozen at commit `cf1f8d4`. A later RTL change needs a
 reason from a report, a review finding or a failing test, recorded in
-`runs/`.
+`runs/`. One change has been made since, for the idle power figure:
+the symbol registers hold while `sym_idle` is high (R10).
 
 ## Layout of the repository
 

@@ -238,7 +238,7 @@ proc match_free_branch {block gate_name buffer tolerance_ps report_file} {
     lassign [$gate getLocation] gx gy
     insert_buffer -buffer_cell $buffer -net [$net getName] -load_pins $loads \
       -location [list [expr {double($gx) / $dbu}] [expr {double($gy) / $dbu}]] \
-      -buffer_name $name -net_name $name
+      -buffer_name ${name}_buffer -net_name ${name}_net
     incr inserted
   }
   puts $handle [format "  %-24s %d" "free sinks" [llength $free_pins]]
@@ -280,7 +280,7 @@ proc match_shift_trunks {block buffer report_file} {
       lassign [$mux getLocation] x y
       insert_buffer -buffer_cell $buffer -net [$net getName] -load_pins [get_pins [iterm_name $pin]] \
         -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-        -buffer_name shift_trunk_$key -net_name shift_trunk_$key
+        -buffer_name shift_trunk_${key}_buffer -net_name shift_trunk_${key}_net
       set moved 1
     }
     if {!$moved} {
@@ -316,25 +316,31 @@ proc report_clock_summary {report_file} {
 # One buffer in front of each such SI pin clears them much faster than the
 # general repair, which then handles what is left.
 proc pad_scan_inputs {block buffer margin_ps report_file} {
-  set padded 0
   set dbu [$block getDbUnitsPerMicron]
+
+  # Collect first: a slack query after each insertion would time the
+  # design again every time.
+  set pins {}
   foreach pin [get_pins -hierarchical */SI] {
     set slack [get_property $pin slack_min]
-    if {$slack eq "" || $slack eq "INF" || $slack >= $margin_ps} {
-      continue
+    if {$slack ne "" && $slack ne "INF" && $slack < $margin_ps} {
+      lappend pins $pin
     }
+  }
+
+  foreach pin $pins {
     set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
     set net [get_full_name [get_nets -of_objects $pin]]
     lassign [$inst getLocation] x y
     insert_buffer -buffer_cell $buffer -net $net -load_pins $pin \
       -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-      -buffer_name scan_hold_pad -net_name scan_hold_pad
-    incr padded
+      -buffer_name scan_hold_pad_buffer -net_name scan_hold_pad_net
   }
+
   set handle [open $report_file w]
-  puts $handle [format "%-24s %d" "scan inputs padded" $padded]
+  puts $handle [format "%-24s %d" "scan inputs padded" [llength $pins]]
   puts $handle [format "%-24s %s" "buffer" $buffer]
   puts $handle [format "%-24s %s ps" "margin" $margin_ps]
   close $handle
-  return $padded
+  return [llength $pins]
 }

@@ -24,4 +24,7 @@ Run  Change                              Stage       WNS    TNS      Hold  Overf
 11   frozen RTL, global route            grt         +2.9   0        +6.1  0         -    11,936      R08
 12   bench: strobe in the hold-off       gatesim     -      -        -     -         -    -           R09
 13   symbols held through idle           idle power  -      -        -     -         -    -           R10
+14   R10 RTL, placed                     placed      0.0    0        -     0         -    11,294      R11
+15   R10 RTL, clock trees                cts         +5.0   0        +7.7  -         -    -           R11
+16   R10 RTL, global route               grt         +2.6   0        +6.1  0         -    -           R11
 ===  ==================================  ==========  =====  =======  ====  ========  ===  ==========  ======

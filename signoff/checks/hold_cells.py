@@ -22,7 +22,7 @@ PHYSICAL_PREFIXES = ("TAPCELL", "FILLER", "DECAP")
 # whatever cell it picks, and the flow pads scan inputs for hold with
 # buffers named scan_hold_pad. The kit's delay cells are the HB family.
 HOLD_NAME = re.compile(r"(^|[./])hold\d+$")
-PAD_NAME = re.compile(r"(^|[./])scan_hold_pad\d*$")
+PAD_NAME = re.compile(r"(^|[./])scan_hold_pad(_buffer)?\d*$")
 DELAY_MASTER = re.compile(r"^HB\d")
 REPAIR_LINE = re.compile(r"Inserted (\d+) hold buffers")
 

@@ -15,32 +15,32 @@ flat, so sign-off's timing is already flat timing.
 
 ## Targets and results
 
-The figures below come from the RTL of commit `cf1f8d4` (frozen, see
-below), built by the flow as committed up to the README's own commit, and
-from the runs named beside them. The one RTL change since (R10) is not
-yet in these figures: the flow has to be run again from synthesis. Timing figures of the flow are its own
-reports with estimated parasitics. Figures that rest on the SRAM's
-typical-only timing view are estimates.
+The figures below come from the RTL and flow of this README's commit
+(the frozen RTL with the one change of R10) and from the runs named
+beside them: R11 for the flow, the bench for its figures. Timing figures
+of the flow are its own reports with estimated parasitics. Figures that
+rest on the SRAM's typical-only timing view are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | throughput (`bench_symbols_per_cycle`) | at least 24 | 24 | bench `workload` |
 | latency (`bench_latency_cycles`) | at most 12 | 8 | bench `workload` |
-| instances at the first synthesis | about 50,000 (POST_TAPS 1 to 3) | 62,861 at POST_TAPS 1 | R01, `synth.rpt` |
-| placed setup at SS, ideal clocks | WNS no worse than -45 ps | 0.0 ps, TNS 0 | R06 |
-| static IR drop, placed estimate | 3% per rail | 1.35% VDD, 1.42% VSS | R06 |
-| setup and hold after the tree | 0 | +4.7 ps, hold +7.6 ps | R08 |
-| setup and hold after global route | 0 | +2.9 ps, hold +6.1 ps | R08 |
-| global route overflow | 0 | 0 | R08 |
+| instances at the first synthesis | about 50,000 (POST_TAPS 1 to 3) | 64,712 at POST_TAPS 1 (63,183 now) | R01, R11 |
+| placed setup at SS, ideal clocks | WNS no worse than -45 ps | 0.0 ps, TNS 0 | R11 |
+| static IR drop, placed estimate | 3% per rail | 1.35% VDD, 1.42% VSS (frozen RTL) | R06 |
+| setup and hold after the tree | 0 | +5.0 ps, hold +7.7 ps | R11 |
+| setup and hold after global route | 0 | +2.6 ps, hold +6.1 ps | R11 |
+| global route overflow | 0 | 0 | R11 |
 | scan chains | 16, within 5% | 16 x 534 flops, 0% | `scan_stitch.rpt` |
-| clk_core insertion at SS | at most 350 ps | 376.2 ps (miss) | own check, global-routed database |
-| clk_core skew at SS, RAM pins included | at most 80 ps | 83.7 ps (miss) | own check, global-routed database |
-| clk_mon and clk_ring skew at SS | at most 80 ps | 101.7 ps (miss) and 5.9 ps | own check, global-routed database |
-| core branches at the port registers | within 30 ps | 4.5 ps at SS, 3.2 at TT, 2.1 at FF | own check, global-routed database |
-| hold buffers and delay cells | under 10% of cell area | 4.24% (check fails, see below) | own check, global-routed database |
-| idle power against the workload's | at most 15% | 22.1% (miss) | own check, global-routed database |
-| SLVT share | at most 25% | 2.0% | own check, global-routed database |
-| scan shift through all chains | no mismatch | 0 of 8,688 bits | own check, global-routed database |
+| clk_core insertion at SS | at most 350 ps | 384.9 ps (miss) | own check, R11 |
+| clk_core skew, RAM pins included | at most 80 ps | 93.9 SS, 82.9 TT, 78.2 FF (miss) | own check, R11 |
+| clk_mon and clk_ring skew | at most 80 ps | 95.8 SS (miss), 73.6 TT, 65.4 FF; ring 6.8 | own check, R11 |
+| core branches at the port registers | within 30 ps | 4.5 SS, 3.1 TT, 1.9 FF | own check, R11 |
+| hold buffers and delay cells | under 10% of cell area | 4.47% | own check, R11 |
+| idle power against the workload's | at most 15% | 10.7% (2.37 mW) | own check, R11 |
+| SLVT share | at most 25% | 1.8% | own check, R11 |
+| utilization | 52% start, 70% routable | 52.5% placed, 55.8% routed globally | own check, R11 |
+| scan shift through all chains | no mismatch | 0 of 8,688 bits | own check, R11 |
 | four-state RTL simulation | no unknown control output | 0 | own check |
 
 The clock, power and hold figures of the own checks are from the
@@ -51,9 +51,10 @@ detailed routing had not finished when they were made.
 
 `signoff run --only lock,design,bench,coverage,mutants` passes (CI), and
 `signoff run --early` on the placed database passes its five checks. On
-the netlist of the global-routed database, `size`, `structure`,
+the netlist of the frozen RTL's global-routed database, `size`, `structure`,
 `crossings`, `equiv`, `rtl` and `gatesim` (20 of 20 items, both netlists,
-four starts each) pass, after the bench correction of R09. No full
+four starts each) pass, after the bench correction of R09. They were not
+run again on the R10 netlist. No full
 `signoff run` on a routed GDS has been made yet. Every known miss
 stands in `signoff/pending` with its figure.
 
@@ -64,20 +65,18 @@ table; the reference model; the full RTL (frozen); the testbench, ten
 runs passing on the RTL, with coverage and mutants passing; POST_TAPS set
 to 1 from the first synthesis; the flow through placement within the
 setup target; the first IR estimate; clock trees and global routing with
-setup and hold met on estimated parasitics; the project's own checks,
-each seen to fail on a bad input.
+setup and hold met on estimated parasitics; the idle power, hold-buffer,
+SLVT and utilization targets on the global-routed database; the project's
+own checks, each seen to fail on a bad input.
 
 Open:
 
 - detailed routing, fill and GDS, and then the first full `signoff run`
-  in both modes at every corner;
-- clk_core insertion (376 ps) and the clk_core and clk_mon skews over
-  their targets;
-- idle power at 22.1% of the workload's on the frozen RTL, two thirds
-  of it pre-filter logic switching behind the closed gate; the symbol
-  registers now hold through idle (R10), not yet measured;
-- the hold-cell check, which cannot confirm its count against the tree
-  stage's log;
+  in both modes at every corner; detailed routing of the frozen RTL had
+  23,644 violations after its first iteration and took about 40 minutes
+  an iteration, so its settings need work;
+- clk_core insertion (384.9 ps at SS) and the clk_core and clk_mon skews
+  over their targets;
 - the hand-off views, written by `make views` once the final database
   exists.
 

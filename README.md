@@ -51,12 +51,11 @@ detailed routing had not finished when they were made.
 
 `signoff run --only lock,design,bench,coverage,mutants` passes (CI), and
 `signoff run --early` on the placed database passes its five checks. On
-the netlist of the frozen RTL's global-routed database, `size`, `structure`,
+the netlist of the global-routed database of R11, `size`, `structure`,
 `crossings`, `equiv`, `rtl` and `gatesim` (20 of 20 items, both netlists,
-four starts each) pass, after the bench correction of R09. They were not
-run again on the R10 netlist. No full
-`signoff run` on a routed GDS has been made yet. Every known miss
-stands in `signoff/pending` with its figure.
+four starts each) pass, run with a copy of the configuration pointed at
+that database. No full `signoff run` on a routed GDS has been made yet.
+Every known miss stands in `signoff/pending` with its figure.
 
 ## Closed and open
 

@@ -459,7 +459,7 @@ Layer  Width (um)  Pitch (um)  Purpose
 =====  ==========  ==========  ==========================================
 M1     0.018       row         rails
 M2     0.018       row         rails
-M5     0.216       2.88        rails to M6, and the RAMs' M4 stripes
+M5     0.120       2.88        rails to M6, and the RAMs' M4 stripes
 M6     0.288       2.70        straps
 M7     0.544       5.40        straps
 M8     2.000       8.00        mesh, half of the layer

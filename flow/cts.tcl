@@ -23,9 +23,8 @@ set block [ord::get_db_block]
 # Macro clock pins off the trees
 # ----------------------------------------------------------------------------
 
-# The tree builder gives macros a tree of their own, which arrives well
-# before the registers and costs hold buffers on the read addresses. The
-# read clock pins are hung on the register tree once it is built.
+# The RAM clock pins are taken off before the trees are built and hung on
+# the register trees after (see detach_macro_clock_pins).
 set macro_pins [detach_macro_clock_pins $block]
 
 # ----------------------------------------------------------------------------
@@ -42,7 +41,10 @@ clock_tree_synthesis \
   -repair_clock_nets
 set cts_seconds [expr {[clock seconds] - $start}]
 
-attach_macro_clock_pins $block $macro_pins
+set ::MACRO_CLOCK_REPORT $reports/6_macro_clocks.rpt
+attach_macro_clock_pins $block $macro_pins $MACRO_CLOCK_BUFFER
+set removed [remove_root_delay_buffers $block delaybuf_*_clk_core]
+puts "cts: removed $removed root delay buffers of clk_core"
 
 # ----------------------------------------------------------------------------
 # Root gate at the root, branches matched
@@ -56,6 +58,12 @@ move_gate_to_root $block u_clock_ctrl.u_root_gate.u_icg
 estimate_parasitics -placement
 set branch_report [match_free_branch $block u_clock_ctrl.u_root_gate.u_icg \
                      $CTS_DELAY_BUFFER $BRANCH_MATCH_PS $reports/6_branches.rpt]
+
+# ----------------------------------------------------------------------------
+# RAM write clocks
+# ----------------------------------------------------------------------------
+
+build_write_clock_trunks $block $WRITE_CLOCK_BUFFER $WRITE_CLOCK_TAP_UM $reports/6_write_clocks.rpt
 
 # ----------------------------------------------------------------------------
 # Shift clock trunks

@@ -52,7 +52,7 @@ set PIN_DEPTH          0.24
 # ----------------------------------------------------------------------------
 
 set RAIL_WIDTH         0.018
-set M5_STRAP_WIDTH     0.216
+set M5_STRAP_WIDTH     0.12       ;# the kit's own grid width; 0.216 blocked M3 at every rail via
 set M5_STRAP_PITCH     2.88
 set M6_STRAP_WIDTH     0.288
 set M6_STRAP_PITCH     2.7
@@ -70,10 +70,23 @@ set CUT_PITCH_M8_M9    0.114
 
 # Cells are not padded. A one-site pad at a density of 0.62 gave 7% more
 # global route wire and 18 ps less slack, with no overflow either way.
+# At 0.70 the cells packed the middle of the core and left its west edge
+# and the RAM channels empty, and detailed routing took 35 minutes for
+# its first pass: 0.62 spreads them over the free area.
 set CLOCK_LAYER_MIN    M4
-set PLACE_DENSITY      0.70
+set PLACE_DENSITY      0.62
 set PLACE_PAD_SITES    0
-set ROUTING_ADJUST     0.25
+
+# Global route capacity reduction by layer. A flat 0.25 left M2 and M3 at
+# 37% and M7 at 2% use, and the detailed router's first pass ended with
+# 22,857 violations, four fifths of them on M2, M3 and their vias.
+set ROUTING_ADJUST     {M2 0.50 M3 0.40 M4 0.30 M5 0.25 M6 0.20 M7 0.20}
+
+proc set_layer_adjustments {} {
+  foreach {layer adjustment} $::ROUTING_ADJUST {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+}
 
 # Repair after stitching uses LVT and SLVT only. RVT is read for the port
 # driver of the specification, and scan, gate and latch cells come from the

@@ -59,7 +59,7 @@ report_tns >> $reports/5_placed.rpt
 # The routes are not saved: this estimate only reads the placed database.
 set signal_layers [require_env SIGNAL_LAYERS]
 set_routing_layers -signal [join $signal_layers -] -clock $CLOCK_LAYER_MIN-[lindex $signal_layers end]
-set_global_routing_layer_adjustment [join $signal_layers -] $ROUTING_ADJUST
+set_layer_adjustments
 tee -file $reports/5_global_route.log {
   global_route -allow_congestion -verbose -congestion_report_file $reports/5_congestion.rpt
 }

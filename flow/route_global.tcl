@@ -25,7 +25,7 @@ source $::env(RC_SETUP)
 
 set signal_layers [require_env SIGNAL_LAYERS]
 set_routing_layers -signal [join $signal_layers -] -clock $CLOCK_LAYER_MIN-[lindex $signal_layers end]
-set_global_routing_layer_adjustment [join $signal_layers -] $ROUTING_ADJUST
+set_layer_adjustments
 
 set start [clock seconds]
 pin_access

@@ -1,0 +1,86 @@
+==================================================================
+R13 Routing that converges, and clock trees within their limits
+==================================================================
+
+The R11 flow run of the R10 RTL reached global route with no overflow,
+but its detailed route ended the first pass with 22,857 violations after
+35 minutes at 8 threads, about 40 minutes a pass after that, and 26 GB;
+it was stopped. Its clock trees missed the insertion limit of clk_core and
+the skew limits of clk_core and clk_mon (R11, R12). This run changes the
+grid, the placement density, the global route capacities and the tree
+stage, on the same netlist.
+
+Causes read from the R11 databases
+==================================
+
+* The first pass's violations lay four fifths on M2, M3 and their vias,
+  while global route had left M5 to M7 at 12%, 12% and 2% use.
+* The M5 straps were 0.216 um wide at 1.44 um from one net to the other,
+  so each rail via stack to M5 covered six M3 tracks, at every row edge
+  every 2.88 um. The kit's own grid uses 0.12 um.
+* At a target density of 0.70 the placer packed the cells into the
+  middle of the core and left the west edge and the RAM channels empty
+  (``runs/placed.png`` of R11).
+* The RAM read clock pins, hung on register leaves, slowed those leaves
+  and their registers into the tail of the clk_core tree, and the tree
+  builder's five delay buffers at the free root delayed both branches
+  after the root gate was moved (R12).
+
+Changes
+=======
+
+================================  ===================  ======================
+Setting                           R11                  R13
+================================  ===================  ======================
+M5 strap width                    0.216 um             0.12 um
+global placement density          0.70                 0.62
+global route capacity reduction   0.25 on M2 to M7     M2 0.50, M3 0.40,
+                                                       M4 0.30, M5 0.25,
+                                                       M6 and M7 0.20
+RAM read clock pins               on a register leaf   own BUFx4 on the
+                                                       leaf's parent net
+RAM write clock pins              builder's macro      own tree: root and
+                                  tree                 four trunks of
+                                                       BUFx12f, BUFx4 beside
+                                                       each pin
+clk_core root delay buffers       kept (5)             removed
+================================  ===================  ======================
+
+A first trial kept the R11 placement and tree, rebuilt the grid with
+0.12 um M5 straps (``pdngen -ripup``) and routed with the new capacities,
+at 6 threads (not a flow stage; it was stopped in its first pass to free
+memory for the flow run). At 80% of the first pass it stood at 9,111
+violations after 21.6 minutes, against 13,136 after 22.4 minutes at
+8 threads for R11.
+
+Results (flow run)
+==================
+
+Timing is at SS (setup) and FF (hold), from each stage's report, ps.
+
+================================  ==============  ==============
+Figure                            R11             R13
+================================  ==============  ==============
+global placement worst slack      -12             +6.0
+placed WNS                        0.0             0.0
+setup, hold after the tree        +5.0, +7.7      +4.65, +7.42
+scan inputs padded                3,829           3,443
+================================  ==============  ==============
+
+The project's clock tree check on the tree database, with estimated
+wires, before and after the RAM write clock tree (ps, SS unless noted).
+
+================================  ==========  ==============  ======
+Figure                            R11 (grt)   R13 first tree  R13
+================================  ==========  ==============  ======
+clk_core insertion                384.9       340.95          340.95
+clk_core skew                     93.9        66.58           66.58
+clk_mon skew                      95.8        134.92          64.77
+clk_mon skew, TT and FF           -           119.8, 111.4    59.2, 56.4
+================================  ==========  ==============  ======
+
+In the first R13 tree each write clock buffer hung on the parent of the
+nearest clk_mon register's leaf, 30 to 100 um away, and the write clocks
+arrived 315 to 372 ps against 238 to 309 ps for the registers. On their
+own tree they arrive 269 to 282 ps. The feeding net is the first of the
+monitor root's delay chain (``6_write_clocks.rpt``).

@@ -176,7 +176,12 @@ the 24 samples and the RAM read clocks. The free branch drives the input
 stage, valid pipeline, capture and trigger, the core configuration copy,
 the knot bypass, the synchronizers and the gate's enable logic. The free
 branch gets buffers at its root after the tree is built, so that the two
-branches are matched within 30 ps at every corner.
+branches are matched within 30 ps at every corner. Each RAM read clock pin
+has a buffer of its own on the gated register tree, fed from the parent
+net of the nearest register's leaf, and the 24 write clock pins have a tree of their own
+off the clk_mon root (a root buffer, one trunk for each quarter of the
+core and a buffer beside each pin), so that every RAM clock pin arrives
+within its tree's register window.
 
 The root gate opens for the edge E1 of the first input registered with
 ``sym_idle`` low, and closes once nine consecutive inputs with ``sym_idle``

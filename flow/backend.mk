@@ -35,12 +35,14 @@ grt: cts
 	  --out "$(GRT_DB)" -- \
 	  $(OPENROAD) flow/route_global.tcl
 
+# Detailed routing is most of the flow's time and runs alone, so it has a
+# thread count of its own, pinned like the others.
 route: grt
 	@IN_DB=$(GRT_DB) OUT_DB=$(ROUTE_DB) $(STAGE) route \
 	  --in "$(GRT_DB) $(FLOW_SDC) flow/route_detail.tcl flow/clock_tools.tcl flow/layout_settings.tcl" \
-	  --vars "$(BACKEND_VARS) SIGNAL_LAYERS" \
+	  --vars "$(BACKEND_VARS) SIGNAL_LAYERS ROUTE_THREADS" \
 	  --out "$(ROUTE_DB)" -- \
-	  $(OPENROAD) flow/route_detail.tcl
+	  openroad -no_init -threads $(ROUTE_THREADS) -exit flow/route_detail.tcl
 
 # ----------------------------------------------------------------------------
 # Final database and GDS

@@ -9,6 +9,7 @@
 DESIGN_TOP       = txlin
 POST_TAPS       ?= 1
 NUM_THREADS     ?= 8
+ROUTE_THREADS   ?= 12
 
 BUILD_DIR        = build/txlin
 REPORT_DIR       = $(BUILD_DIR)/reports

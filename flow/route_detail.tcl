@@ -10,7 +10,7 @@ set odb_in   [require_env IN_DB]
 set odb_out  [require_env OUT_DB]
 set sdc_file [require_env FLOW_SDC]
 set reports  [require_env REPORT_DIR]
-set threads  [require_env NUM_THREADS]
+set threads  [require_env ROUTE_THREADS]
 set_thread_count $threads
 
 read_corner_liberty
@@ -37,12 +37,18 @@ detailed_route \
   -verbose 1
 set seconds [expr {[clock seconds] - $start}]
 
+# The routed database is kept before fill, so that a failure in fill does
+# not cost the route.
+write_db [file rootname $odb_out]_unfilled.odb
+
 # ----------------------------------------------------------------------------
 # Fill
 # ----------------------------------------------------------------------------
 
+# Repair and the port buffers use RVT cells too, and the filler placer
+# fills each implant group only with its own flavour.
 set fill_cells {}
-foreach flavour {L SL} {
+foreach flavour {L SL R} {
   foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
     lappend fill_cells ${cell}_ASAP7_75t_$flavour
   }

@@ -84,3 +84,39 @@ nearest clk_mon register's leaf, 30 to 100 um away, and the write clocks
 arrived 315 to 372 ps against 238 to 309 ps for the registers. On their
 own tree they arrive 269 to 282 ps. The feeding net is the first of the
 monitor root's delay chain (``6_write_clocks.rpt``).
+
+Global route and the project's checks on its database (estimated wires):
+
+================================  ==============  ==============
+Figure                            R11             R13
+================================  ==============  ==============
+setup, hold after global route    +2.6, +6.1      +3.63, +6.95
+global route overflow             0               0
+hold buffers, share of area       4.47%           3.42%
+SLVT share                        1.8%            1.87%
+utilization, placed and grt       52.5%, 55.8%    52.6%, 55.2%
+static IR estimate (placed)       1.35%, 1.42%    1.60%, 1.67%
+================================  ==============  ==============
+
+The IR estimate is that of ``make ir`` (VDD, VSS), and rises with the
+narrower M5 straps, within the 3% limit. On the R13 netlist, sign-off's
+``size``, ``structure``, ``crossings``, ``equiv``, ``rtl`` and ``gatesim``
+pass, run with a copy of the configuration pointed at the global-routed
+database. An unrouted GDS streamed from it passes sign-off's ``drc``
+(49 of 242 windows) in about four minutes.
+
+Detailed route
+==============
+
+At 8 threads the first pass ended with 14,919 violations in 21 minutes
+(R11: 22,857 in 35), the second with 1,826 (32 minutes), the third with
+1,084 (26 minutes), and the later passes with 45, 5 and then 0, after
+2 h 14 min in all and a peak of 28.6 GB. The stage then stopped in fill
+(``DPL-0050: No fillers found for RVTN``): repair had used RVT buffers
+and inverters (about 1,180 instances), and only LVT and SLVT fillers
+were listed. The routed database was not written, since the stage wrote
+it only after fill. The stage now writes ``8_route_unfilled.odb`` before
+fill and lists RVT fillers too; the fill step alone was run on the
+global-routed database (84,510 fillers placed). Detailed routing now
+has a thread count of its own (``ROUTE_THREADS``, 12), since it runs
+alone.

@@ -27,4 +27,7 @@ Run  Change                              Stage       WNS    TNS      Hold  Overf
 14   R10 RTL, placed                     placed      0.0    0        -     0         -    11,294      R11
 15   R10 RTL, clock trees                cts         +5.0   0        +7.7  -         -    -           R11
 16   R10 RTL, global route               grt         +2.6   0        +6.1  0         -    -           R11
+17   narrow M5 straps, density 0.62      placed      0.0    0        -     0         -    -           R13
+18   RAM clock pins on own trees         cts         +4.7   0        +7.4  -         -    -           R13
+19   graded layer capacities             grt         +3.6   0        +7.0  0         -    -           R13
 ===  ==================================  ==========  =====  =======  ====  ========  ===  ==========  ======

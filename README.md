@@ -17,7 +17,7 @@ flat, so sign-off's timing is already flat timing.
 
 The figures below come from the RTL and flow of this README's commit
 (the frozen RTL with the one change of R10) and from the runs named
-beside them: R11 for the flow, the bench for its figures. Timing figures
+beside them: R13 for the flow, the bench for its figures. Timing figures
 of the flow are its own reports with estimated parasitics. Figures that
 rest on the SRAM's typical-only timing view are estimates.
 
@@ -25,37 +25,38 @@ rest on the SRAM's typical-only timing view are estimates.
 |---|---|---|---|
 | throughput (`bench_symbols_per_cycle`) | at least 24 | 24 | bench `workload` |
 | latency (`bench_latency_cycles`) | at most 12 | 8 | bench `workload` |
-| instances at the first synthesis | about 50,000 (POST_TAPS 1 to 3) | 64,712 at POST_TAPS 1 (63,183 now) | R01, R11 |
-| placed setup at SS, ideal clocks | WNS no worse than -45 ps | 0.0 ps, TNS 0 | R11 |
-| static IR drop, placed estimate | 3% per rail | 1.35% VDD, 1.42% VSS (frozen RTL) | R06 |
-| setup and hold after the tree | 0 | +5.0 ps, hold +7.7 ps | R11 |
-| setup and hold after global route | 0 | +2.6 ps, hold +6.1 ps | R11 |
-| global route overflow | 0 | 0 | R11 |
+| instances at the first synthesis | about 50,000 (POST_TAPS 1 to 3) | 64,712 at POST_TAPS 1 (63,159 now) | R01, R13 |
+| placed setup at SS, ideal clocks | WNS no worse than -45 ps | 0.0 ps, TNS 0 | R13 |
+| static IR drop, placed estimate | 3% per rail | 1.60% VDD, 1.67% VSS | R13 (`make ir`) |
+| setup and hold after the tree | 0 | +4.65 ps, hold +7.42 ps | R13 |
+| setup and hold after global route | 0 | +3.63 ps, hold +6.95 ps | R13 |
+| global route overflow | 0 | 0 | R13 |
+| detailed route violations | 0 | 0 after 2 h 14 min at 8 threads (the run then stopped in fill, see below) | R13 |
 | scan chains | 16, within 5% | 16 x 534 flops, 0% | `scan_stitch.rpt` |
-| clk_core insertion at SS | at most 350 ps | 384.9 ps (miss) | own check, R11 |
-| clk_core skew, RAM pins included | at most 80 ps | 93.9 SS, 82.9 TT, 78.2 FF (miss) | own check, R11 |
-| clk_mon and clk_ring skew | at most 80 ps | 95.8 SS (miss), 73.6 TT, 65.4 FF; ring 6.8 | own check, R11 |
-| core branches at the port registers | within 30 ps | 4.5 SS, 3.1 TT, 1.9 FF | own check, R11 |
-| hold buffers and delay cells | under 10% of cell area | 4.47% | own check, R11 |
-| idle power against the workload's | at most 15% | 10.7% (2.37 mW) | own check, R11 |
-| SLVT share | at most 25% | 1.8% | own check, R11 |
-| utilization | 52% start, 70% routable | 52.5% placed, 55.8% routed globally | own check, R11 |
-| scan shift through all chains | no mismatch | 0 of 8,688 bits | own check, R11 |
+| clk_core insertion at SS | at most 350 ps | 340.95 ps | own check, R13 |
+| clk_core skew, RAM pins included | at most 80 ps | 66.6 SS, 62.5 TT, 61.9 FF | own check, R13 |
+| clk_mon and clk_ring skew | at most 80 ps | 64.8 SS, 59.2 TT, 56.4 FF; ring 5.4 | own check, R13 |
+| core branches at the port registers | within 30 ps | 17.2 SS, 13.2 TT, 10.5 FF | own check, R13 |
+| hold buffers and delay cells | under 10% of cell area | 3.42% | own check, R13 |
+| idle power against the workload's | at most 15% | 10.7% (2.37 mW) on the R11 netlist; not yet measured on R13 | own check, R11 |
+| SLVT share | at most 25% | 1.87% | own check, R13 |
+| utilization | 52% start, 70% routable | 52.6% placed, 55.2% routed globally | own check, R13 |
+| scan shift through all chains | no mismatch | 0 of 8,688 bits on R11; not yet run on R13 | own check, R11 |
 | four-state RTL simulation | no unknown control output | 0 | own check |
 
-The clock, power and hold figures of the own checks are from the
-global-routed database with parasitics estimated from placement, since
-detailed routing had not finished when they were made.
+The clock, hold, SLVT and utilization figures of R13 are from its tree
+and global-routed databases, with parasitics estimated from placement.
 
 ## Sign-off
 
 `signoff run --only lock,design,bench,coverage,mutants` passes (CI), and
-`signoff run --early` on the placed database passes its five checks. On
-the netlist of the global-routed database of R11, `size`, `structure`,
-`crossings`, `equiv`, `rtl` and `gatesim` (20 of 20 items, both netlists,
-four starts each) pass, run with a copy of the configuration pointed at
-that database. No full `signoff run` on a routed GDS has been made yet.
-Every known miss stands in `signoff/pending` with its figure.
+`signoff run --early` on the placed database of R13 passes its five
+checks. On the netlist of R13's global-routed database, `size`,
+`structure`, `crossings`, `equiv`, `rtl` and `gatesim` (20 of 20 items,
+both netlists, four starts each) pass, run with a copy of the
+configuration pointed at that database. On an unrouted GDS streamed from
+that database, `drc` (49 of 242 windows), `placement` and `macros` pass.
+No full `signoff run` on a routed GDS has been made yet.
 
 ## Closed and open
 
@@ -63,21 +64,23 @@ Closed: the specification, interface, integration notes and review
 table; the reference model; the full RTL (frozen); the testbench, ten
 runs passing on the RTL, with coverage and mutants passing; POST_TAPS set
 to 1 from the first synthesis; the flow through placement within the
-setup target; the first IR estimate; clock trees and global routing with
-setup and hold met on estimated parasitics; the idle power, hold-buffer,
-SLVT and utilization targets on the global-routed database; the project's
-own checks, each seen to fail on a bad input.
+setup target; the IR estimate; clock trees within their insertion and
+skew limits and global routing with setup and hold met, on estimated
+parasitics; detailed routing settings that converge (0 violations); the
+hold-buffer, SLVT and utilization targets on the global-routed database;
+the project's own checks, each seen to fail on a bad input.
 
 Open:
 
-- detailed routing, fill and GDS, and then the first full `signoff run`
-  in both modes at every corner; detailed routing of the frozen RTL had
-  23,644 violations after its first iteration and took about 40 minutes
-  an iteration, so its settings need work;
-- clk_core insertion (384.9 ps at SS) and the clk_core and clk_mon skews
-  over their targets;
-- the hand-off views, written by `make views` once the final database
-  exists.
+- the routed database: the first R13 detailed route reached 0
+  violations, but its fill step stopped (no filler for the RVT cells of
+  repair) before the database was written. The route stage now writes
+  the routed database before fill and fills all three flavours; its run
+  at 12 threads was under way at this commit;
+- then fill, GDS, the first full `signoff run` in both modes at every
+  corner, the own checks on the final database with extracted
+  parasitics (idle power, scan shift, clock trees), and the hand-off
+  views (`make views`).
 
 The design is not signed off.
 
@@ -123,5 +126,7 @@ The test command is `make ci`.
 
 Each stage reruns only when the content of its inputs changes, and writes
 its database, log and report under `build/txlin/`. The thread count is
-part of a stage's inputs (`NUM_THREADS`, 8 by default), so runs repeat
-exactly.
+part of a stage's inputs (`NUM_THREADS`, 8 by default, and
+`ROUTE_THREADS`, 12, for detailed routing, which runs alone), so runs
+repeat exactly. Detailed routing took 2 h 14 min and 28.6 GB at 8
+threads (R13).

@@ -50,7 +50,7 @@ route: grt
 
 final: route
 	@IN_DB=$(ROUTE_DB) OUT_DB=$(FINAL_DB) $(STAGE) final \
-	  --in "$(ROUTE_DB) flow/finish.tcl flow/stream_gds.sh" \
+	  --in "$(ROUTE_DB) flow/finish.tcl flow/layout_picture.tcl flow/stream_gds.sh" \
 	  --vars "PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEF DESIGN_TOP NUM_THREADS" \
 	  --out "$(FINAL_DB) $(FINAL_GDS)" -- \
 	  bash -c 'set -e; mkdir -p $(FINAL_DIR); $(OPENROAD) flow/finish.tcl; \

@@ -33,3 +33,11 @@ puts "finish: $renamed nets renamed apart from instances"
 check_placement -verbose
 write_db $odb_out
 write_def [file rootname $odb_out].def
+
+# Layout picture of the routed block, drawn by the GUI without a display
+set ::env(LAYOUT_PICTURE) [file dirname $odb_out]/txlin.png
+gui::show "source $flow_dir/layout_picture.tcl" false
+if {![file isfile $::env(LAYOUT_PICTURE)]} {
+  puts "ERROR: no layout picture was written"
+  exit 1
+}

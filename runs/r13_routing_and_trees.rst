@@ -120,3 +120,61 @@ fill and lists RVT fillers too; the fill step alone was run on the
 global-routed database (84,510 fillers placed). Detailed routing now
 has a thread count of its own (``ROUTE_THREADS``, 12), since it runs
 alone.
+
+The stage was run again at 12 threads and went through the same passes
+with the same violation counts (14,919, 1,826, 1,084, 45, 5, 5, 0) in
+1 h 43 min of routing (1 h 47 min for the stage, peak 30.1 GB), then
+filled and wrote the database. The final stage drew ``runs/routed.png``
+(scaled down from ``build/txlin/final/txlin.png``) and streamed the GDS.
+
+Sign-off on the routed GDS
+==========================
+
+``signoff run signoff/txlin.toml -j 8 --record`` on the final database
+and GDS took 15 min 54 s (peak 8.2 GB) and wrote ``runs/signoff.csv``.
+24 checks passed; four failed, with these figures::
+
+   FAIL  ir           drop/VDD: 3.1904 % (at most 3), 22.3 mV at g_sample[23] RAM
+                      drop/VSS: 3.1547 % (at most 3), 22.1 mV at g_sample[0] RAM
+   FAIL  slack        hold/func/FF and hold/shift/FF: -0.010049 ns,
+                      u_engine.g_segment[36].slope_value[4]_reg/QN to
+                      u_engine.g_segment[48].slope_value[4]_reg/SI;
+                      35 of 18524 endpoints miss, by 0.07205 ns in all
+   FAIL  clocks       slew/func/TT and slew/shift/TT: 79.754 ps (at most 60),
+                      scan_lockup_14_1/CLK; 1 of 8547 pins over
+   FAIL  electrical   slew in both modes: 223 (SS), 162 (TT), 244 (FF) pins over;
+                      worst u_engine.g_word[16].word_value[0]_reg/SE 0.71 ns
+                      (at most 0.32)
+
+Setup slack is +23.6 ps (func, SS), +230.8 ps (TT) and +275.8 ps (FF),
+and +332 ps in shift mode at SS. Hold is +13.5 ps at SS and +0.02 ps at
+TT. Sign-off's power on the workload is 144.3 mW, of which 121.2 mW in the
+24 RAMs from the RAM's typical Liberty view, against the 36 mW that the
+grid's IR estimate assumed: that, with the narrower M5 straps, puts the
+drop over the limit at the corner RAMs. The worst slew net, ``net941``, is
+a scan enable branch of 145 engine register pins in a 16 x 15 um patch,
+driven by one BUFx24.
+
+The project's own checks on the final database, with sign-off's
+extracted parasitics:
+
+================================  ====================  ======
+Check                             Figure                Limit
+================================  ====================  ======
+clk_core insertion, SS, TT, FF    288.3, 215.8, 176.6   350
+clk_core skew, SS, TT, FF         45.0, 37.2, 33.0      80
+clk_mon skew, SS, TT, FF          60.5, 51.5, 47.0      80
+clk_ring skew, SS                 6.4                   80
+core branch offset, SS, TT, FF    12.0, 8.7, 6.7        30
+hold buffers, share of area       3.42%                 10%
+idle power ratio                  9.81%                 15%
+SLVT share                        1.87%                 25%
+utilization, final                55.2%                 70%
+scan shift mismatches             0 of 8,688 bits       0
+four-state unknowns               0                     0
+================================  ====================  ======
+
+The clock check's first run failed at FF: it looked for the corner's
+parasitics file by matching "ff" in the whole path, which matched all
+three files under ``build/signoff``. It now matches the file's own name;
+the figures above are from the rerun.

@@ -30,4 +30,6 @@ Run  Change                              Stage       WNS    TNS      Hold  Overf
 17   narrow M5 straps, density 0.62      placed      0.0    0        -     0         -    -           R13
 18   RAM clock pins on own trees         cts         +4.7   0        +7.4  -         -    -           R13
 19   graded layer capacities             grt         +3.6   0        +7.0  0         -    -           R13
+20   detailed route, 12 threads          route       -      -        -     -         0    -           R13
+21   full sign-off, routed GDS           signoff     +23.6  0        -10   -         0    11,776      R13
 ===  ==================================  ==========  =====  =======  ====  ========  ===  ==========  ======

@@ -48,7 +48,14 @@ set spef_files {}
 if {$spef_dir ne "" && [file isdirectory $spef_dir]} {
   set spef_files [glob -nocomplain -directory $spef_dir *.spef]
 }
-set chosen [lsearch -all -inline -nocase $spef_files "*$corner*"]
+# The corner is matched on the file's own name: a folder such as
+# build/signoff holds "ff" too.
+set chosen {}
+foreach file $spef_files {
+  if {[string match -nocase "*$corner*" [file tail $file]]} {
+    lappend chosen $file
+  }
+}
 if {[llength $chosen] == 0 && [llength $spef_files] == 1} {
   set chosen $spef_files
 }

@@ -11,76 +11,89 @@ the configuration. The block is one flat level, `txlin`, in ASAP7, handed
 off as a hardened macro that the DSP places eight times. The level is
 flat, so sign-off's timing is already flat timing.
 
-![Placed layout](runs/placed.png)
+![Routed layout](runs/routed.png)
 
 ## Targets and results
 
 The figures below come from the RTL and flow of this README's commit
 (the frozen RTL with the one change of R10) and from the runs named
-beside them: R13 for the flow, the bench for its figures. Timing figures
-of the flow are its own reports with estimated parasitics. Figures that
-rest on the SRAM's typical-only timing view are estimates.
+beside them: R13 for the flow, the full `signoff run` on its routed GDS
+(`runs/signoff.csv`), and the bench. Figures that rest on the SRAM's
+typical-only timing view are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| throughput (`bench_symbols_per_cycle`) | at least 24 | 24 | bench `workload` |
-| latency (`bench_latency_cycles`) | at most 12 | 8 | bench `workload` |
+| throughput (`bench_symbols_per_cycle`) | at least 24 | 24 | bench `workload`, signoff |
+| latency (`bench_latency_cycles`) | at most 12 | 8 | bench `workload`, signoff |
 | instances at the first synthesis | about 50,000 (POST_TAPS 1 to 3) | 64,712 at POST_TAPS 1 (63,159 now) | R01, R13 |
-| placed setup at SS, ideal clocks | WNS no worse than -45 ps | 0.0 ps, TNS 0 | R13 |
-| static IR drop, placed estimate | 3% per rail | 1.60% VDD, 1.67% VSS | R13 (`make ir`) |
-| setup and hold after the tree | 0 | +4.65 ps, hold +7.42 ps | R13 |
-| setup and hold after global route | 0 | +3.63 ps, hold +6.95 ps | R13 |
-| global route overflow | 0 | 0 | R13 |
-| detailed route violations | 0 | 0 after 2 h 14 min at 8 threads (the run then stopped in fill, see below) | R13 |
+| setup slack, extracted, SS | 0 | +23.6 ps (func), +332 ps (shift) | signoff, R13 |
+| hold slack, extracted, FF | 0 | -10.0 ps, 35 scan inputs (miss) | signoff, R13 |
+| static IR drop | 3% per rail | 3.19% VDD, 3.15% VSS (miss) | signoff, R13 |
+| detailed route violations, DRC | 0 | 0 router violations; deck clean on 49 of 242 windows | R13, signoff |
+| slew, SDC and Liberty limits | 0.32 ns | 0.71 ns on engine scan enable pins (miss) | signoff, R13 |
+| clock pin slew | 60 ps | 79.8 ps at one lockup latch, TT (miss) | signoff, R13 |
 | scan chains | 16, within 5% | 16 x 534 flops, 0% | `scan_stitch.rpt` |
-| clk_core insertion at SS | at most 350 ps | 340.95 ps | own check, R13 |
-| clk_core skew, RAM pins included | at most 80 ps | 66.6 SS, 62.5 TT, 61.9 FF | own check, R13 |
-| clk_mon and clk_ring skew | at most 80 ps | 64.8 SS, 59.2 TT, 56.4 FF; ring 5.4 | own check, R13 |
-| core branches at the port registers | within 30 ps | 17.2 SS, 13.2 TT, 10.5 FF | own check, R13 |
+| clk_core insertion at SS | at most 350 ps | 288.3 ps (215.8 TT, 176.6 FF) | own check, R13 |
+| clk_core skew, RAM pins included | at most 80 ps | 45.0 SS, 37.2 TT, 33.0 FF | own check, R13 |
+| clk_mon and clk_ring skew | at most 80 ps | 60.5 SS, 51.5 TT, 47.0 FF; ring 6.4 SS | own check, R13 |
+| core branches at the port registers | within 30 ps | 12.0 SS, 8.7 TT, 6.7 FF | own check, R13 |
 | hold buffers and delay cells | under 10% of cell area | 3.42% | own check, R13 |
-| idle power against the workload's | at most 15% | 10.7% (2.37 mW) on the R11 netlist; not yet measured on R13 | own check, R11 |
+| idle power against the workload's | at most 15% | 9.81% | own check, R13 |
 | SLVT share | at most 25% | 1.87% | own check, R13 |
-| utilization | 52% start, 70% routable | 52.6% placed, 55.2% routed globally | own check, R13 |
-| scan shift through all chains | no mismatch | 0 of 8,688 bits on R11; not yet run on R13 | own check, R11 |
+| utilization | 52% start, 70% routable | 52.6% placed, 55.2% final | own check, R13 |
+| scan shift through all chains | no mismatch | 0 of 8,688 bits | own check, R13 |
 | four-state RTL simulation | no unknown control output | 0 | own check |
 
-The clock, hold, SLVT and utilization figures of R13 are from its tree
-and global-routed databases, with parasitics estimated from placement.
+The own checks read the final database with the parasitics that
+`signoff run` extracted, except the scan shift (a logic simulation of the
+final netlist) and the four-state run (RTL). The clock check's first run
+failed at FF, unable to pick the FF parasitics file (it matched the
+corner name anywhere in the path, and the folder `build/signoff` holds
+"ff"); it now matches the file's own name, and the figures above are
+from its rerun.
 
 ## Sign-off
 
-`signoff run --only lock,design,bench,coverage,mutants` passes (CI), and
-`signoff run --early` on the placed database of R13 passes its five
-checks. On the netlist of R13's global-routed database, `size`,
-`structure`, `crossings`, `equiv`, `rtl` and `gatesim` (20 of 20 items,
-both netlists, four starts each) pass, run with a copy of the
-configuration pointed at that database. On an unrouted GDS streamed from
-that database, `drc` (49 of 242 windows), `placement` and `macros` pass.
-No full `signoff run` on a routed GDS has been made yet.
+A full `signoff run signoff/txlin.toml` on the routed GDS of R13, in both
+modes at SS, TT and FF: 24 checks pass (among them bench, coverage,
+mutants, gatesim, equiv, rtl, structure, crossings, placement, grid,
+macros, routing, drc, lvs, parasitics, corners, power, constrained, sdc
+and exceptions), and `ir`, `slack`, `clocks` and `electrical` fail. Each
+failure stands in `signoff/pending` with its figure, so the verdict is
+SIGNOFF OPEN. The run took 15 min 54 s at `-j 8`, with a peak of 8.2 GB
+in one process. The level is flat, so sign-off's timing is already flat
+timing. `drc` ran on 49 of the die's 242 windows, as sign-off draws them;
+the RAM is a black box taken as its LEF pins.
 
 ## Closed and open
 
 Closed: the specification, interface, integration notes and review
 table; the reference model; the full RTL (frozen); the testbench, ten
-runs passing on the RTL, with coverage and mutants passing; POST_TAPS set
-to 1 from the first synthesis; the flow through placement within the
-setup target; the IR estimate; clock trees within their insertion and
-skew limits and global routing with setup and hold met, on estimated
-parasitics; detailed routing settings that converge (0 violations); the
-hold-buffer, SLVT and utilization targets on the global-routed database;
-the project's own checks, each seen to fail on a bad input.
+runs passing on the RTL and on both netlists, with coverage and mutants
+passing; the flow from RTL to a routed, filled GDS with no router
+violation; scan, clock trees within their insertion and skew limits,
+hold buffers, idle power, SLVT share and utilization; setup in both modes
+at every corner; the project's own checks under `make signoff`, each seen
+to fail on a bad input; the hand-off views.
 
-Open:
+Open (`signoff/pending`):
 
-- the routed database: the first R13 detailed route reached 0
-  violations, but its fill step stopped (no filler for the RVT cells of
-  repair) before the database was written. The route stage now writes
-  the routed database before fill and fills all three flavours; its run
-  at 12 threads was under way at this commit;
-- then fill, GDS, the first full `signoff run` in both modes at every
-  corner, the own checks on the final database with extracted
-  parasitics (idle power, scan shift, clock trees), and the hand-off
-  views (`make views`).
+- IR drop 3.19% and 3.15% against 3%. Sign-off's power puts 121 mW in
+  the 24 RAMs (from the RAM's typical Liberty view, about 5 mW each)
+  against the 1.5 mW each that the grid's estimate assumed; the M5 straps
+  were also narrowed for routing. The grid needs widening over the RAMs,
+  which reruns the flow from the power grid;
+- hold at FF, -10.0 ps on 35 scan inputs in both modes, and slew on the
+  engine's scan enable nets (0.71 ns against 0.32) and at one lockup
+  latch's clock pin (79.8 ps against 60): these need an ECO on the routed
+  database (repair on extracted parasitics, then an incremental route),
+  which is not written yet.
+
+The hand-off views (`make views`: abstract LEF, netlist, SPEF at three
+corners, and Liberty and SDC for each mode and corner, each corner in a
+session of its own) were built from the final database, under
+`build/txlin/views/`. They have not been checked against flat timing of
+a top that uses them.
 
 The design is not signed off.
 
@@ -128,5 +141,11 @@ Each stage reruns only when the content of its inputs changes, and writes
 its database, log and report under `build/txlin/`. The thread count is
 part of a stage's inputs (`NUM_THREADS`, 8 by default, and
 `ROUTE_THREADS`, 12, for detailed routing, which runs alone), so runs
-repeat exactly. Detailed routing took 2 h 14 min and 28.6 GB at 8
-threads (R13).
+repeat exactly.
+
+`make signoff` has not been timed as one run from a clean checkout. The
+stages of R13 took 2 h 21 min in all (synthesis 77 s, placement stages
+8.7 min, clock tree 13 min, global route 10 min, detailed route 1 h 47 min
+at 12 threads with a peak of 30.1 GB, final and GDS 15 s), the full
+`signoff run` 16 min (8.2 GB), and the own checks and views some minutes
+more.

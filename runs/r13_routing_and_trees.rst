@@ -178,3 +178,18 @@ The clock check's first run failed at FF: it looked for the corner's
 parasitics file by matching "ff" in the whole path, which matched all
 three files under ``build/signoff``. It now matches the file's own name;
 the figures above are from the rerun.
+
+ECO trial
+=========
+
+A trial script (not a flow stage, not committed) took the routed
+database, extracted parasitics with OpenRCX and the platform's rules,
+removed fill and ran ``repair_design`` and ``repair_timing -hold`` with a
+12 ps margin under the merged flow SDC. ``repair_design`` repaired no
+net, so the scan enable slew that sign-off reports was not seen there;
+hold repair started from 1,561 endpoints (worst -26.0 ps, at RAM read
+address pins) against sign-off's 35, ended at -25.1 ps with 0.3% more
+area (RSZ-0064), and the incremental global route then stopped with
+congestion (GRT-0116). An ECO that closes the open items needs sign-off's
+mode constraints and extracted parasitics (``read_spef -corner``), and
+was not run further.

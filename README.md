@@ -86,8 +86,13 @@ Open (`signoff/pending`):
 - hold at FF, -10.0 ps on 35 scan inputs in both modes, and slew on the
   engine's scan enable nets (0.71 ns against 0.32) and at one lockup
   latch's clock pin (79.8 ps against 60): these need an ECO on the routed
-  database (repair on extracted parasitics, then an incremental route),
-  which is not written yet.
+  database (repair on extracted parasitics, then an incremental route).
+  A first trial script, not part of the flow, repaired on OpenRCX
+  parasitics with the merged flow SDC: its `repair_design` found no slew
+  to repair, its hold repair saw 1,561 endpoints (worst -26 ps at RAM read
+  address pins) against sign-off's 35, and its incremental global route
+  ended congested (GRT-0116). The ECO needs sign-off's own mode
+  constraints and parasitics, and is the next step.
 
 The hand-off views (`make views`: abstract LEF, netlist, SPEF at three
 corners, and Liberty and SDC for each mode and corner, each corner in a

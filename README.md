@@ -16,7 +16,8 @@ flat, so sign-off's timing is already flat timing.
 ## Targets and results
 
 The figures below come from the RTL and flow of this README's commit
-(the frozen RTL with the one change of R10) and from the runs named
+(the frozen RTL with the one change of R10; the flow files are those of
+commit `e5c9692`, unchanged since) and from the runs named
 beside them: R13 for the flow, the full `signoff run` on its routed GDS
 (`runs/signoff.csv`), and the bench. Figures that rest on the SRAM's
 typical-only timing view are estimates.

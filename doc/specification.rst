@@ -452,27 +452,77 @@ north  ring_in_data[7:0], ring_in_frame, ring_out_data[7:0], ring_out_frame,    
 9.3 Power grid
 --------------
 
-Signals route on M1 to M7, and M8 and M9 carry power only. The cells
-draw about 62 mW and the RAMs 36 mW (1.5 mW each), about 4.3 W/mm2 over
-the die. The static drop must stay within 3% per rail (21 mV at 0.7 V),
-shared as about 1.5% in the M8 and M9 mesh, 1% in the M5 to M7 straps and
-vias and 0.5% in the rails. The grid is given below, as the width and
-pitch of each net's straps. The M9 straps are the supply pins.
+Signals route on M1 to M7, and M8 and M9 carry power only. On the
+sustained workload the standard cells draw about 23 mW and the 24 RAMs
+about 121 mW, each RAM 3.6 mW from its Liberty view (both clocks) and the
+1.5 mW of the limits on top. That is 144 mW, about 6.3 W/mm2 over the die,
+and the RAM rows carry it in two bands along the south and north edges.
+The static drop must stay within 3% per rail (21 mV at 0.7 V), and the
+grid is sized to leave 0.2 points of that free for late ECOs.
+
+The drop builds up from the micro-bumps to the corner RAMs, which lie up
+to 31 um from the nearest bump of their rail. Its share per layer was
+found on the R13 tree-stage database by giving one layer at a time no
+resistance, as shown below. The full estimate read 3.23% on VDD and
+3.24% on VSS, against 3.19% and 3.15% at sign-off.
+
+=====================  ==================  ==================
+Layers made ideal      VDD drop (%)        VSS drop (%)
+=====================  ==================  ==================
+none                   3.23                3.24
+M8, V8 and M9          1.13                1.04
+M7 and V7              1.74                1.64
+M5 and V5              1.70                1.76
+M6 and V6              2.33                2.36
+V2 to V4               2.84                2.90
+M1, M2 and V1          2.89                2.84
+M4 (RAM stripes)       2.97                2.94
+=====================  ==================  ==================
+
+The M8 and M9 mesh, which spreads the current from the bumps, and the M5
+straps over the RAMs, which collect each RAM's 7 mA from its M4 stripes,
+carry the largest shares. M8 is at its maximum width of 2 um and M7 at
+its largest table width, so M8 gets a smaller pitch, M9 wider straps, and
+the RAMs M5 straps of their own. The core M5 straps stay at 0.12 um,
+since wider ones blocked M3 at the rail vias. Each change was estimated
+alone and together on the same database, as shown below.
+
+=========================================  ==========  ==========
+Grid                                       VDD (%)     VSS (%)
+=========================================  ==========  ==========
+R13 grid                                   3.26        3.29
+M8 pitch 6.0 um                            2.81        3.03
+M7 pitch 2.7 um                            2.80        2.83
+RAM M5 straps 0.216 um at 1.44 um          2.87        2.64
+RAM M5, M9 3.0 um                          2.47        2.21
+RAM M5, M8 pitch 6.0, M9 3.0 um (chosen)   2.27        2.16
+=========================================  ==========  ==========
+
+The grid is given below, as the width and pitch of each net's straps. VDD
+and VSS straps alternate at half the pitch. The M9 straps are the supply
+pins.
 
 =====  ==========  ==========  ==========================================
 Layer  Width (um)  Pitch (um)  Purpose
 =====  ==========  ==========  ==========================================
 M1     0.018       row         rails
 M2     0.018       row         rails
-M5     0.120       2.88        rails to M6, and the RAMs' M4 stripes
+M5     0.120       2.88        rails to M6
+M5     0.216       1.44        over each RAM, to its M4 stripes
 M6     0.288       2.70        straps
 M7     0.544       5.40        straps
-M8     2.000       8.00        mesh, half of the layer
-M9     2.000       8.00        mesh, half of the layer, supply pins
+M8     2.000       6.00        mesh
+M9     3.000       8.00        mesh, supply pins
 =====  ==========  ==========  ==========================================
 
 The analysis assumes one micro-bump per rail every 50 um, each a 16 um
-pad on the M9 straps, in a checkerboard centred on the block.
+pad on the M9 straps, in a checkerboard centred on the block. Both the
+estimate before routing and sign-off feed the grid at three 2 um squares
+on each M9 strap under each pad. The estimate takes its power from the
+workload as sign-off does, with data nets at 0.155 toggles per core cycle
+and the RAM clocks at their own rates, and it runs on the database of the
+tree stage, since before the tree a clock's whole switching power sits on
+its root gate.
 
 10 Scan
 =======
@@ -481,8 +531,78 @@ Sixteen chains, balanced within 5% of their length, run from
 ``scan_in`` on the west edge to ``scan_out`` on the east. Flops are swapped
 for SDFH (SDFL for falling-edge flops) and stitched by placement after
 global placement. A lockup latch is placed wherever a chain passes between
-clock domains or between the gated and free core branches. Falling-edge
-flops head their chains. SDFH has only QN, so each stage inverts.
+clock domains or between the gated and free core branches. It stands by
+the flop that it follows, among the sinks of its own clock, so that the
+tree reaches it on a short leaf, and the hop to the next flop lies on the
+half-cycle path out of the latch. Falling-edge flops head their chains.
+SDFH has only QN, so each stage inverts.
+
+10.1 Scan enable tree
+---------------------
+
+``scan_en`` drives the SE pin of every scan flop and the test enable of
+every clock gate, 8,641 pins spread over the whole core. It is distributed
+by a buffered tree that is built by location after stitching, before the
+repair of the placed netlist. The end pins are split into clusters by
+bisection at the median, alternating x and y, until each cluster holds at
+most 24 pins within 16 um. A BUFx4 is placed at the centroid of each
+cluster. The leaf buffers are grouped again by bisection, eight to a
+BUFx8, and the groups once more until one BUFx12f root remains, which is
+driven by the port's input buffer (BUFx12f). A load farther than 80 um
+(Manhattan) from its driver gets a BUFx12f repeater on the way. Every
+buffer is LVT. The tree's nets and buffers are held during
+``repair_design`` so that they are not split into wire buffers again.
+
+The slew limit at every pin is 320 ps at SS, the Liberty maximum
+transition of every standard-cell input, and the tree is sized for 60% of
+it (192 ps) with extracted wire resistance. Estimated parasitics give
+about half the extracted resistance of nets routed on M2 and M3, so the
+check doubles it. The figures of the derivation are given below.
+
+===  =================================  =====================  ========================================
+No.  Item                               Value                  Source or derivation
+===  =================================  =====================  ========================================
+1    end pins                           8,641                  8,492 SDFHx1, 52 SDFLx1, 97 ICGx2
+2    SE pin capacitance at SS           1.05 fF                SDFHx1 (SDFLx1 1.32, ICGx2 0.43)
+3    load of all end pins               9.05 pF                from 1 and 2
+4    slew limit, design target          320 ps, 192 ps         Liberty at SS, 60%
+5    M2 and M3 wire, flow estimate      46.2 and 36.3 ohm/um   platform RC setup, 0.185 and 0.154 fF/um
+6    wire of an extracted enable net    76 ohm/um, 0.17 fF/um  R13 net of 142 um, 10.8 kohm, 24.6 fF
+7    leaf load                          33.4 fF                24 x 1.05 fF and at most 8.1 fF of wire
+8    BUFx4 output slew at SS            2.9 ps/fF              74 ps at 23 fF, 141 ps at 46 fF
+9    leaf slew at the buffer            104 ps                 from 7 and 8, 114 ps at global route
+10   farthest leaf pin from its buffer  16.5 um                1.3 kohm at the resistance of 6
+11   leaf slew at the farthest pin      141 ps                 global route, resistance doubled
+12   repeater distance                  80 um                  6.1 kohm and 14 fF, 0.5 RC = 42 ps
+===  =================================  =====================  ========================================
+
+The tree built on the stitched database of run R13, legalized and globally routed,
+is given below.
+
+===========  ================  =======  ==========  ==============
+Level        Buffer            Count    Fanout      Farthest load
+===========  ================  =======  ==========  ==============
+input        BUFx12f           1        1           71.7 um
+root         BUFx12f           1        8           79.2 um
+repeaters    BUFx12f           3        1           52.8 um
+branch 2     BUFx8             8        8           40.6 um
+branch 1     BUFx8             58       8           36.3 um
+leaf         BUFx4             464      24          16.5 um
+===========  ================  =======  ==========  ==============
+
+The worst slew at an end pin at SS is compared below with that of R13,
+whose enable was split into a chain of wire buffers by repair.
+
+======================================================  ===========
+Case                                                    Worst slew
+======================================================  ===========
+R13, chain of BUFx24, extracted                         714 ps
+tree, placement estimate                                106 ps
+tree, global route estimate                             122 ps
+tree, global route estimate with twice the resistance   141 ps
+======================================================  ===========
+
+``scan_mode`` has six loads (the three scan muxes) and needs no tree.
 
 11 Budgets
 ==========

@@ -40,10 +40,10 @@ add_pdn_stripe -grid core -layer M6 -width $M6_STRAP_WIDTH -pitch $M6_STRAP_PITC
   -spacing [expr {$M6_STRAP_PITCH / 2 - $M6_STRAP_WIDTH}] -offset [expr {$M6_STRAP_PITCH / 4}]
 add_pdn_stripe -grid core -layer M7 -width $M7_STRAP_WIDTH -pitch $M7_STRAP_PITCH \
   -spacing [expr {$M7_STRAP_PITCH / 2 - $M7_STRAP_WIDTH}] -offset [expr {$M7_STRAP_PITCH / 4}]
-add_pdn_stripe -grid core -layer M8 -width $TOP_STRAP_WIDTH -pitch $TOP_STRAP_PITCH \
-  -spacing [expr {$TOP_STRAP_PITCH / 2 - $TOP_STRAP_WIDTH}] -offset [expr {$TOP_STRAP_PITCH / 4}]
-add_pdn_stripe -grid core -layer M9 -width $TOP_STRAP_WIDTH -pitch $TOP_STRAP_PITCH \
-  -spacing [expr {$TOP_STRAP_PITCH / 2 - $TOP_STRAP_WIDTH}] -offset [expr {$TOP_STRAP_PITCH / 4}]
+add_pdn_stripe -grid core -layer M8 -width $M8_STRAP_WIDTH -pitch $M8_STRAP_PITCH \
+  -spacing [expr {$M8_STRAP_PITCH / 2 - $M8_STRAP_WIDTH}] -offset [expr {$M8_STRAP_PITCH / 4}]
+add_pdn_stripe -grid core -layer M9 -width $M9_STRAP_WIDTH -pitch $M9_STRAP_PITCH \
+  -spacing [expr {$M9_STRAP_PITCH / 2 - $M9_STRAP_WIDTH}] -offset [expr {$M9_STRAP_PITCH / 4}]
 
 # Default via arrays above M6 break the spacing rules of the DRC deck.
 add_pdn_connect -grid core -layers {M1 M2}
@@ -57,10 +57,16 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $CUT_PITCH_M8_M9
 # Knot RAMs
 # ----------------------------------------------------------------------------
 
-# The core M5 straps cross each RAM and land on its M4 supply stripes.
+# Each RAM draws about 5 mW through its M4 stripes, and the core M5 straps
+# over it were the largest share of the drop (run record R14). Over the
+# RAMs, M5 straps of their own, wider and at half the pitch, take their
+# place and land on the stripes.
 define_pdn_grid -name ram -macro -cells [require_env MACRO_NAME] -voltage_domains CORE \
   -halo [lrepeat 4 $MACRO_HALO]
+add_pdn_stripe -grid ram -layer M5 -width $RAM_M5_WIDTH -pitch $RAM_M5_PITCH \
+  -spacing [expr {$RAM_M5_PITCH / 2 - $RAM_M5_WIDTH}] -offset [expr {$RAM_M5_PITCH / 4}]
 add_pdn_connect -grid ram -layers {M4 M5}
+add_pdn_connect -grid ram -layers {M5 M6}
 
 pdngen
 
@@ -129,9 +135,9 @@ set report [open $reports/2_pdn.rpt w]
 puts $report "Power grid of txlin"
 puts $report [format "  %-6s %-8s %-8s %s" layer width pitch "VDD to VSS"]
 puts $report [format "  %-6s %-8s %-8s %s" M1/M2 $RAIL_WIDTH 0.54 "row rails"]
-foreach {layer width pitch} [list M5 $M5_STRAP_WIDTH $M5_STRAP_PITCH M6 $M6_STRAP_WIDTH $M6_STRAP_PITCH \
-                                  M7 $M7_STRAP_WIDTH $M7_STRAP_PITCH M8 $TOP_STRAP_WIDTH $TOP_STRAP_PITCH \
-                                  M9 $TOP_STRAP_WIDTH $TOP_STRAP_PITCH] {
+foreach {layer width pitch} [list M5 $M5_STRAP_WIDTH $M5_STRAP_PITCH "M5 RAM" $RAM_M5_WIDTH $RAM_M5_PITCH \
+                                  M6 $M6_STRAP_WIDTH $M6_STRAP_PITCH M7 $M7_STRAP_WIDTH $M7_STRAP_PITCH \
+                                  M8 $M8_STRAP_WIDTH $M8_STRAP_PITCH M9 $M9_STRAP_WIDTH $M9_STRAP_PITCH] {
   puts $report [format "  %-6s %-8s %-8s %s" $layer $width $pitch [expr {$pitch / 2.0}]]
 }
 foreach net {VDD VSS} {

@@ -101,7 +101,7 @@ stitch: gpl
 place: stitch
 	@IN_DB=$(STITCH_DB) OUT_DB=$(PLACED_DB) \
 	$(STAGE) place \
-	  --in "$(STITCH_DB) flow/place_detail.tcl $(LAYOUT_INPUTS)" \
+	  --in "$(STITCH_DB) flow/place_detail.tcl flow/scan_enable_tree.tcl $(LAYOUT_INPUTS)" \
 	  --vars "$(PLATFORM_VARS) SIGNAL_LAYERS" \
 	  --out "$(PLACED_DB)" -- \
 	  $(OPENROAD) flow/place_detail.tcl
@@ -124,10 +124,11 @@ check-floorplan: place
 include signoff/checks.mk
 
 # The sign-off command first, then the project's own checks, which read
-# the parasitics it extracts. Both run even when the first fails.
+# the parasitics it extracts, and the check of the hand-off views. All run
+# even when one fails.
 signoff: final views
 	status=0; signoff run signoff/txlin.toml -j $(NUM_THREADS) || status=1; \
-	$(MAKE) own-checks || status=1; exit $$status
+	$(MAKE) own-checks || status=1; $(MAKE) check-views || status=1; exit $$status
 
 signoff-ci:
 	signoff run signoff/txlin.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff-ci

@@ -90,6 +90,11 @@ set_output_delay {*}$shift_reference -min    0 [get_ports {scan_out[*]}]
 set_input_delay  {*}$shift_reference -max 2000 [get_ports scan_en]
 set_input_delay  {*}$shift_reference -min    0 [get_ports scan_en]
 
+# scan_en changes only between shift and capture, with the clocks stopped,
+# and each sign-off mode holds it constant. Its tree reaches the SE pins
+# before the clock trees do, and hold repair would only pad a static net.
+set_false_path -hold -from [get_ports scan_en]
+
 # ----------------------------------------------------------------------------
 # Asynchronous inputs
 # ----------------------------------------------------------------------------

@@ -24,10 +24,19 @@ source [require_env RC_SETUP]
 # Stitching adds long scan wires and lockup latches that global placement
 # never saw, and the merged constraints time them at the functional clock.
 set start [clock seconds]
+set block [ord::get_db_block]
+
+# Scan enable tree
+# The enable is held during repair, which otherwise splits it into chains of
+# wire buffers whose extracted slew is twice the estimate (run record R13).
+source $flow_dir/scan_enable_tree.tcl
+build_scan_enable_tree $block
 estimate_parasitics -placement
 set_dont_use $PLACE_DONT_USE
+hold_scan_enable_tree $block
 buffer_ports -inputs -outputs
 repair_design
+release_scan_enable_tree $block
 repair_timing -setup -setup_margin 0 -repair_tns 100
 
 # ----------------------------------------------------------------------------

@@ -270,10 +270,13 @@ def main():
                 # since only those between clocks carry a timing exception.
                 kind = "scan_lockup" if previous["port"] != cell["port"] else "scan_branch_lockup"
                 name = f"{kind}_{index}_{lockups[index]}"
-                # The latch stands by the next flop, so that the long wire of
-                # a hop lies on the full-cycle path into the latch.
+                # The latch stands by the flop that it follows, among the
+                # other sinks of its clock, so that the tree reaches it on a
+                # short leaf. A latch by the next flop hung on a leaf up to
+                # 100 um away (80 ps of clock slew in run record R13), and the
+                # long hop now lies on the half-cycle path out of the latch.
                 latch = odb.dbInst_create(block, lockup_master, name)
-                place_near(latch, cell["x"], cell["y"])
+                place_near(latch, previous["x"], previous["y"])
                 latch.findITerm("D").connect(feed)
                 latch.findITerm("CLK").connect(previous["clock"])
                 feed = odb.dbNet_create(block, f"{name}_q")

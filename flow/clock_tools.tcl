@@ -19,7 +19,7 @@ set CTS_CLUSTER_DIAMETER  40
 set BRANCH_MATCH_PS       10
 set SHIFT_MATCH_PS        20
 set SETUP_MARGIN_PS       5
-set HOLD_MARGIN_PS        8
+set HOLD_MARGIN_PS        12        ;# 1st percentile of the loss to extraction, run record R13
 set HOLD_BUFFER_PERCENT   8
 set HOLD_PAD_BUFFER       BUFx2_ASAP7_75t_L
 set HOLD_ITERATIONS       2000
@@ -33,16 +33,17 @@ set CLOCK_MUXES           {core u_clock_ctrl.u_core_mux.u_mux mon u_clock_ctrl.u
 # ----------------------------------------------------------------------------
 
 # The macro has a typical view only, so the same view serves both corners.
-proc read_corner_liberty {} {
+proc read_corner_liberty {{ungated_folder ""}} {
   define_corners slow fast
-  foreach lib [require_env LIBS_SLOW] {
-    read_liberty -corner slow $lib
+  foreach corner {slow fast} variable {LIBS_SLOW LIBS_FAST} {
+    foreach lib [require_env $variable] {
+      if {$ungated_folder ne "" && [file extension $lib] ne ".gz"} {
+        set lib [ungated_copy $lib $ungated_folder]
+      }
+      read_liberty -corner $corner $lib
+    }
+    read_liberty -corner $corner [require_env MACRO_LIB]
   }
-  read_liberty -corner slow [require_env MACRO_LIB]
-  foreach lib [require_env LIBS_FAST] {
-    read_liberty -corner fast $lib
-  }
-  read_liberty -corner fast [require_env MACRO_LIB]
 }
 
 # ----------------------------------------------------------------------------

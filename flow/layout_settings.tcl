@@ -31,6 +31,29 @@ proc read_platform_liberty {libs_variable} {
   read_liberty [require_env MACRO_LIB]
 }
 
+# The clock gates' GCLK arcs carry a when condition with which OpenSTA
+# passes no edge through a gate whose SE is held at 1, which leaves every
+# register behind a gate without a clock in shift mode. The gates are read
+# from a copy of their Liberty file with the condition removed, as sign-off
+# reads them. Sessions running side by side share the copies, so each is
+# written whole first.
+proc ungated_copy {lib folder} {
+  set stream [open $lib r]
+  set text [read $stream]
+  close $stream
+  set condition {when : "(ENA) + (!ENA * SE)";}
+  if {[string first $condition $text] < 0} {
+    return $lib
+  }
+  file mkdir $folder
+  set copy $folder/[file tail $lib]
+  set stream [open $copy.[pid] w]
+  puts -nonewline $stream [string map [list $condition ""] $text]
+  close $stream
+  file rename -force $copy.[pid] $copy
+  return $copy
+}
+
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
@@ -58,8 +81,12 @@ set M6_STRAP_WIDTH     0.288
 set M6_STRAP_PITCH     2.7
 set M7_STRAP_WIDTH     0.544
 set M7_STRAP_PITCH     5.4
-set TOP_STRAP_WIDTH    2.0
-set TOP_STRAP_PITCH    8.0
+set M8_STRAP_WIDTH     2.0        ;# the layer's maximum width
+set M8_STRAP_PITCH     6.0
+set M9_STRAP_WIDTH     3.0
+set M9_STRAP_PITCH     8.0
+set RAM_M5_WIDTH       0.216
+set RAM_M5_PITCH       1.44
 set CUT_PITCH_M6_M7    0.078
 set CUT_PITCH_M7_M8    0.078
 set CUT_PITCH_M8_M9    0.114
@@ -98,13 +125,22 @@ set PLACE_DONT_USE     {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* ICG* SDF* DHL
 # ----------------------------------------------------------------------------
 
 set SUPPLY_VOLTAGE     0.7
-set M8_RESISTANCE      8.4e-3     ;# kohm/um, from the extraction rules
-set M9_RESISTANCE      8.9e-3
 set BUMP_PITCH         50.0
 set BUMP_PAD           16.0
+set FEED_SIZE          2.0
 set MACRO_POWER_W      1.5e-3
-set INPUT_ACTIVITY     0.2
+
+# Sheet resistance in ohm a square and cut resistance in ohm
+set IR_LAYER_OHMS      {M1 1.268 M2 0.832 M3 0.654 M4 0.487 M5 0.463 M6 0.380 M7 0.401 M8 0.401 M9 0.401
+                        V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3}
+
+# Activity of the sustained workload. Data nets toggle 0.155 times a core
+# cycle on average, and the gated core clock runs in 92% of the cycles (both
+# read from the sign-off activity of run R13).
+set DATA_ACTIVITY      0.155
+set CORE_ACTIVE_SHARE  0.92
 set IR_LIMIT_PCT       3.0
+set IR_MARGIN_PCT      0.2        ;# kept free for late ECOs
 
 # ----------------------------------------------------------------------------
 # Constraint coverage of a stage database

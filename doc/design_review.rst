@@ -417,3 +417,89 @@ that covers it.
        nor the read path, which the rewrite holds, so the trigger interval
        holds through the rewrite.
      - ``+test=reset_min``, ``+test=reset_mon``
+
+7 Mutants that survive
+======================
+
+Sign-off's mutant check on R13 caught 26 of 30 mutants over all modules
+and 17 of 20 in control logic, and left the seven survivors below. Each is
+answered with a test or with the reason why no output can show it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 40 20
+
+   * - No.
+     - Mutant
+     - Answer
+     - Covered by
+   * - 4
+     - ``elapsed`` in ``txlin_capture`` wraps at all ones instead of
+       holding there
+     - Not equivalent. The counter starts at all ones so that the first
+       trigger after a core reset fires as the hold-off ends. Wrapped, it
+       waits a full interval from the reset. The test now programs an
+       interval of 3,000 cycles, resets the core and requires the first
+       trigger within 64 cycles of the 2,048-cycle hold-off. It fails on
+       the mutant (first trigger 3,004 cycles after the reset) and passes
+       on the RTL.
+     - ``+test=reset_core``
+   * - 7
+     - the write clock of sample 6's RAM inverted at the macro
+     - Equivalent at the ports. The broadcast register is launched on the
+       falling edge and holds the word and the write enable for a whole
+       monitor cycle, so the inverted clock writes the same word at the
+       next falling edge, half a cycle late. The knot bypass keeps the
+       word for at least one monitor cycle after its write, so every read
+       in that half cycle takes the bypass copy. On the netlist the fault
+       is a timing fault of the macro's write pins, which sign-off's
+       timing reports and no simulation can show.
+     - reasoning, sign-off ``slack`` on the write pins
+   * - 11
+     - the root gate's enable held at 1
+     - Equivalent at the ports. The gate only saves power: every DAC code
+       register loads 0 while its valid bit is low, and the history after
+       an invalid cycle is fixed (specification, section 3.2), so the
+       codes do not depend on what the gated registers load during idle.
+       The idle power check fails on a gate that never closes, which is
+       its own bad-input case.
+     - ``check-idle-power`` and its self-test
+   * - 12
+     - bit 2 of ``IDLE_RUN`` inverted in the idle counter's increment
+       (count to 13 instead of 9)
+     - Equivalent at the ports. The count passes 9, so the gate closes
+       for one cycle and opens again for the rest of the idle period. As
+       for mutant 11 only the idle power changes. This case was not run
+       through the idle power check.
+     - ``check-idle-power`` (not run on this mutant)
+   * - 93
+     - bit 5 of the next value of ``record_age`` inverted
+     - Equivalent. With the bit inverted on every load, the count reads
+       n + 32 after an even number n of waiting cycles and n after an odd
+       one. The time-out compares the count with 95, which is odd, so it
+       fires after 95 cycles exactly as without the mutant. A simulation
+       of both sequences over 120 cycles gives the same cycle.
+     - reasoning and the sequence simulated
+   * - 98
+     - the engine loads its configuration copy while the handshake holds
+       no word, instead of when it holds one
+     - Not equivalent inside the block, and not observable at the ports.
+       Every update lands one monitor cycle later, and after a reset the
+       copy takes the handshake's last word (unknown after power-up) until
+       the first transfer.
+       The ring repeats the configuration within 200 ns, inside the 80
+       monitor cycles (320 ns) for which strobes are ignored after a
+       monitor reset, and adaptation is off until the first word. The
+       specification bounds when a write takes effect (200 ns), not its
+       cycle, so no test that follows it can tell the two apart.
+     - reasoning
+   * - 105
+     - the ring node loads its status copy while the handshake holds no
+       word, instead of when it holds one
+     - As for mutant 98, on the ring side. Status and knot readback lag by
+       one more ring cycle, within the 200 ns that the specification
+       allows, and a read before the first transfer after a ring reset
+       returns the handshake's last word (unknown after power-up) instead
+       of 0. The specification does
+       not define a readback before the first status transfer.
+     - reasoning

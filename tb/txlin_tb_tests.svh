@@ -648,6 +648,17 @@ task automatic test_reset_core();
   after_block(3);
   wait_blocks(1, 12000.0);
   after_block(2);
+
+  // An interval longer than the hold-off: no trigger precedes the first
+  // one after the reset, so it fires as the hold-off ends
+  write_settings('h93, 3000, $urandom % 24);
+  settle();
+  core_reset_pulse(CORE_RESET_MIN);
+  wait_trigger();
+  if (last_trigger_cycle - core_release_cycle > TRIGGER_HOLDOFF + 64) begin
+    bench_error($sformatf("capture: first trigger %0d cycles after the core reset ended, hold-off %0d",
+                          last_trigger_cycle - core_release_cycle, TRIGGER_HOLDOFF));
+  end
 endtask
 
 // ----------------------------------------------------------------------------

@@ -289,6 +289,76 @@ def eam_lines():
 # Main
 # ----------------------------------------------------------------------------
 
+# ----------------------------------------------------------------------------
+# Test top of the hand-off views
+# ----------------------------------------------------------------------------
+
+VIEWS_FLOP = "DFFHQNx1_ASAP7_75t_L"
+
+# Ports of txlin with a register of the top on them: name, width, direction, clock
+VIEWS_REGISTERED = [
+    ("sym_data", 48, "input", "clk_core"),
+    ("sym_valid", 1, "input", "clk_core"),
+    ("sym_idle", 1, "input", "clk_core"),
+    ("dac_code", 192, "output", "clk_core"),
+    ("dac_valid", 1, "output", "clk_core"),
+    ("ring_in_data", 8, "input", "clk_ring"),
+    ("ring_in_frame", 1, "input", "clk_ring"),
+    ("ring_out_data", 8, "output", "clk_ring"),
+    ("ring_out_frame", 1, "output", "clk_ring"),
+    ("scan_in", 16, "input", "clk_shift"),
+    ("scan_out", 16, "output", "clk_shift"),
+]
+
+# Ports of txlin taken straight to the top's own ports
+VIEWS_DIRECT = [
+    ("clk_core", 1, "input"), ("clk_mon", 1, "input"), ("clk_ring", 1, "input"),
+    ("clk_shift", 1, "input"), ("scan_mode", 1, "input"), ("scan_en", 1, "input"),
+    ("rst_core_n", 1, "input"), ("rst_mon_n", 1, "input"), ("rst_ring_n", 1, "input"),
+    ("mon_code", 12, "input"), ("mon_temp", 10, "input"), ("mon_strobe", 1, "input"),
+    ("adc_trigger", 1, "output"),
+]
+
+
+def bits(name, width):
+    return [name] if width == 1 else [f"{name}[{index}]" for index in range(width)]
+
+
+def views_top_lines():
+    inputs = sum(width for _, width, direction, _ in VIEWS_REGISTERED if direction == "input")
+    outputs = sum(width for _, width, direction, _ in VIEWS_REGISTERED if direction == "output")
+    ports = [name for name, _, _ in VIEWS_DIRECT] + ["top_in", "top_out"]
+    lines = [f"module views_top ({', '.join(ports)});"]
+    for name, width, direction in VIEWS_DIRECT:
+        lines.append(f"  {direction} {f'[{width - 1}:0] ' if width > 1 else ''}{name};")
+    lines.append(f"  input [{inputs - 1}:0] top_in;")
+    lines.append(f"  output [{outputs - 1}:0] top_out;")
+    for name, width, _, _ in VIEWS_REGISTERED:
+        lines.append(f"  wire {f'[{width - 1}:0] ' if width > 1 else ''}{name};")
+
+    lines.append("")
+    count = {"input": 0, "output": 0}
+    for name, width, direction, clock in VIEWS_REGISTERED:
+        for bit in bits(name, width):
+            instance = bit.replace("[", "_").replace("]", "") + "_reg"
+            index = count[direction]
+            count[direction] += 1
+            if direction == "input":
+                pins = f".CLK({clock}), .D(top_in[{index}]), .QN({bit})"
+            else:
+                pins = f".CLK({clock}), .D({bit}), .QN(top_out[{index}])"
+            lines.append(f"  {VIEWS_FLOP} {instance} ({pins});")
+
+    lines.append("")
+    connections = [f".{name}({name})" for name, _, _ in VIEWS_DIRECT]
+    connections += [f".{name}({name})" for name, _, _, _ in VIEWS_REGISTERED]
+    lines.append("  txlin u_txlin (")
+    lines += [f"    {connection}," for connection in connections[:-1]]
+    lines.append(f"    {connections[-1]});")
+    lines.append("endmodule")
+    return lines
+
+
 def main():
     parser = argparse.ArgumentParser(description="write the testbench case files")
     parser.add_argument("--out", default=str(ROOT / "tests" / "cases"), help="output folder")
@@ -313,6 +383,10 @@ def main():
     write_lines(out / "counts.hex", "as an index of the other case files",
                 "curves, datapath cycles, engine steps, register accesses and frames",
                 [f"{n:08x}" for n in (len(curves), len(datapath), len(engine), len(registers), len(frames))])
+    (out / "views_top").mkdir(exist_ok=True)
+    write_lines(out / "views_top" / "views_top.v", "from the block's port list",
+                "Test top of the hand-off views: a register of the top on every west, east, ring and scan port",
+                views_top_lines())
     return 0
 
 

@@ -32,4 +32,7 @@ Run  Change                              Stage       WNS    TNS      Hold  Overf
 19   graded layer capacities             grt         +3.6   0        +7.0  0         -    -           R13
 20   detailed route, 12 threads          route       -      -        -     -         0    -           R13
 21   full sign-off, routed GDS           signoff     +23.6  0        -10   -         0    11,776      R13
+22   grid, SE tree, lockups by clock     placed      0.0    0        -     0         -    11,319      R14
+23   hold in each mode, 12 ps            cts         +5.1   0        +12   -         -    11,910      R14
+24   R14 global route                    grt         +3.1   0        +12   0         -    11,945      R14
 ===  ==================================  ==========  =====  =======  ====  ========  ===  ==========  ======

@@ -1,0 +1,146 @@
+==================================================================
+R14 Closure rerun: grid, scan enable, lockup clocks, hold by mode
+==================================================================
+
+The sign-off run of R13 failed four checks: static drop (3.19% on VDD,
+3.15% on VSS against 3%), hold at FF (-10.0 ps on 35 scan inputs in both
+modes), clock pin slew (79.8 ps against 60 ps at one lockup latch) and
+slew on the engine's scan enable pins (up to 0.71 ns against 0.32 ns).
+This run takes every cause-level fix into one rerun from the power grid,
+on the frozen RTL, and ends with an ECO stage on the routed database.
+
+Static drop
+===========
+
+Sign-off's power gives the 24 RAMs 121 mW, 3.6 mW each from the typical
+Liberty view (the read clock at the gated core clock's rate, the write
+clock at clk_mon's) and 1.5 mW each from the limits. The grid had been
+sized on 36 mW of RAM power, and the placed estimate read 1.60% and 1.67%.
+The estimate differed from sign-off in four ways, each now changed in
+``flow/ir_estimate.tcl``:
+
+* The RAMs took 1.5 mW each and no Liberty power. The solver adds the
+  power set with ``set_pdnsim_inst_power`` to the instance's Liberty
+  power, so the RAM clocks now get the workload's rates and the 1.5 mW is
+  set on top.
+* Data nets took an input activity of 0.2 propagated through the logic,
+  which read 58.8 mW of cell power. They now take the workload's mean of
+  0.155 toggles per core cycle, read from the sign-off activity of R13,
+  and give 23.1 mW at placement and 26.1 mW with the tree, against 23.1 mW
+  at sign-off.
+* Each bump fed the whole 16 um pad. Sign-off feeds three 2 um squares on
+  each M9 strap under a pad, and the estimate now does the same.
+* Sheet and cut resistances are those of sign-off, the platform's RC per
+  micron times the layer's minimum width, with M8 and M9 at M7's value.
+
+On the placed database the root clock gate, which drives the whole gated
+clk_core net before the tree, drew 1.1 mW and read 7.5% on VSS in its own
+row. The estimate therefore runs on the database of the tree stage. On
+R13's tree-stage database it read 3.23% and 3.24%, within 0.1 point of
+sign-off's 3.19% and 3.15% on the routed database.
+
+The share of each layer was found by giving one layer at a time no
+resistance (section 9.3 of the specification has the table). The M8 and
+M9 mesh (2.1 points), M7 and the M5 straps over the RAMs (1.5 points
+each) carry most of it. M8 is at its maximum width and M7 at its largest
+table width, and wider core M5 straps block M3 at the rail vias, so the
+new grid leaves M1 to M7 of the core unchanged:
+
+=========================================  ==========  ==========
+Grid, estimate on R13's tree stage         VDD (%)     VSS (%)
+=========================================  ==========  ==========
+R13 grid                                   3.26        3.29
+M8 pitch 6.0 um                            2.81        3.03
+M7 pitch 2.7 um                            2.80        2.83
+RAM M5 straps 0.216 um at 1.44 um          2.87        2.64
+RAM M5, M9 3.0 um                          2.47        2.21
+RAM M5, M8 pitch 6.0, M9 3.0 um (chosen)   2.27        2.16
+=========================================  ==========  ==========
+
+The estimate on this run's own tree-stage database reads 2.26% on VDD and
+2.11% on VSS.
+
+Scan enable
+===========
+
+In R13 repair had split ``scan_en`` into a chain of BUFx24 wire buffers,
+the last of which drove 145 SE pins with 176 fF and 234 ps of wire delay.
+Estimated parasitics put that net near 174 ps, and the extraction at
+323 to 714 ps, since the routed M2 and M3 wires carry about twice the
+estimated resistance. The enable is now a tree built by location after
+stitching (``flow/scan_enable_tree.tcl``, section 10.1 of the
+specification): 8,641 pins in leaves of at most 24 pins within 16 um, on
+BUFx4, BUFx8 and BUFx12f. It is held during the repair that follows. The
+hold check from ``scan_en`` is cut in the flow's merged constraints,
+since the enable changes only with the clocks stopped and each sign-off
+mode holds it constant, and the faster tree would otherwise be padded.
+
+``flow/constant_nets.tcl`` lists every net that a mode holds constant
+(the scan_en and scan_mode trees, the reset synchronizer outputs, 1,128
+tie nets and the three clock mux selects) and checks each at SS under the
+merged constraints against the 320 ps limit and Liberty's capacitance
+limits. It fails on R13's final database with sign-off's SPEF (six enable
+nets over the limit, worst 714.1 ps) and runs in the global route stage.
+
+Lockup latch clocks
+===================
+
+``scan_lockup_14_1`` stood by the flop that follows it, on the west edge
+at x = 4.4 um, while its clock, the gated word clock of
+``u_engine.g_word[10]``, had its other 11 sinks in the engine. The leaf
+drove the latch over about 100 um of wire, with 25.9 ps of wire delay and
+79.8 ps of slew at TT. The latch now stands by the flop that it follows,
+among the sinks of its own clock, and the long hop lies on the half-cycle
+path out of the latch, which the shift clock's 10 ns leave ample.
+
+Hold by mode
+============
+
+``runs/r13_timing_correlation.rst`` shows that the flow's own view of
+each mode (``flow/mode_timing.tcl``) matches sign-off exactly on R13, and
+that the merged constraints were not the cause of the misses. The loss
+from estimated to extracted parasitics was the cause: for the endpoints
+within 30 ps of failing hold at FF, the extraction took a median of
+0.9 ps, a 1st percentile of 11 to 13 ps and at worst 26 ps, almost all
+on engine scan inputs whose routed gated clock branches skew more than
+estimated. The tree stage now repairs hold under the merged constraints
+and then once in each mode with its own constraints
+(``flow/hold_modes.tcl``, shift mode with the clock gate arcs as sign-off
+reads them), with a margin of 12 ps that covers the 1st percentile. The
+tail is left to the ECO stage on extracted parasitics.
+
+Wiring in the middle band
+=========================
+
+The dense vertical wiring of R13's middle band was measured per 10 um
+strip on the routed database. The strips at x = 80 to 100 um carry 1.8
+times the mean vertical wire. It is made by the engine's segment sums
+array (30%), its 64 gated sums clocks (15%), the ring node (12%) and the
+``bypass_data`` broadcast to the 24 samples (11%). The empty patches in
+the east are spare area at density 0.62. Moving the engine, the master
+copy or the ring node by 10 um in any direction lengthened their nets by
+2.5 to 6.7 mm, so the placement is at a local minimum and no move was
+made. The only real saving lies in the two broadcast buses
+(``bypass_data`` and ``knot_tx_data``), whose long vertical wires are 57%
+of the die's, by a trunk along each RAM row. That is a change of the RTL
+or its buffering, which the frozen RTL does not allow without a failing
+check, so it is left as a finding.
+
+Results before detailed routing
+===============================
+
+Timing at global route, from the mode view on the global-route estimate
+(``flow/mode_timing.tcl``), ps:
+
+=======  ======  ===========  ===========
+Mode     Corner  Setup        Hold
+=======  ======  ===========  ===========
+func     SS      +3.07        +35.98
+func     FF      +270.61      +12.00
+shift    SS      +321.28      +35.98
+shift    FF      +589.62      +12.00
+=======  ======  ===========  ===========
+
+Global route had no overflow (M2 47%, M3 44%, M7 2% use), the constant
+nets report passed (worst enable slew 122 ps estimated), and the scan
+stitch placed 3 lockup latches.

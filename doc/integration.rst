@@ -287,20 +287,20 @@ Bumps                          one micro-bump per rail every 50 um in x and
                                50i, y = 16.50 + 50j and VSS offset by 25 um
                                in both (a checkerboard centred on the block)
 Pads                           a 16 um pad under each bump on the M9 straps,
-                               fed on the two straps of its net under it
-Macro power                    1.5 mW per ``fakeregfile_32x46`` in the
-                               grid's sizing
+                               fed at three 2 um squares on each strap of
+                               its net under it
+Macro power                    each ``fakeregfile_32x46`` at its Liberty
+                               power on the workload and 1.5 mW on top,
+                               about 5 mW
 =============================  ===============================================
 
-The grid was sized to take the whole 3% below the pads (about 1.5% in the
-M8 and M9 mesh, 1% in the M5 to M7 straps and vias, 0.5% in the rails).
 The bumps land on the block's own straps, so no part of the DSP's on-die
 grid lies between a bump and the block, and the top may add no static
 drop there. The drop in the bumps, the package and the board is outside
-this budget and is the DSP's. On R13 sign-off read 3.19% on VDD (22.3 mV)
-and 3.15% on VSS, above the 3%, with 121 mW in the RAMs from their typical
-view. The grid is to be widened over the RAMs, and the figure is not yet
-measured on the signed database.
+this budget and is the DSP's. The block keeps 0.2 points of the 3% free
+for late ECOs. On R14 sign-off read 2.16% on VDD (15.1 mV) and 2.02% on
+VSS with 144 mW on the workload, 121 mW of it in the RAMs, and the
+estimate before routing read 2.26% and 2.11%.
 
 11 Hand-off views
 =================

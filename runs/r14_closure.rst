@@ -144,3 +144,80 @@ shift    FF      +589.62      +12.00
 Global route had no overflow (M2 47%, M3 44%, M7 2% use), the constant
 nets report passed (worst enable slew 122 ps estimated), and the scan
 stitch placed 3 lockup latches.
+
+Detailed route and ECO
+======================
+
+Detailed routing took 6,397 s at 12 threads with a peak of 31.4 GB. Its
+passes ended with 16,051, 1,904, 1,274, 60 and 5 violations, and the
+stubborn-tiles pass with none. The ECO stage extracted the routed
+database (OpenRCX, the rules and via resistances of sign-off) and timed
+each mode. Functional mode had no hold endpoint under the 3 ps margin.
+Shift mode read -0.77 ps at FF, and three BUFx2 on the failing paths were
+swapped from LVT to RVT (``scan_hold_pad_buffer8155``,
+``scan_hold_pad_buffer8925`` and ``input5933``), which left +4.15 ps. The
+stage took 455 s.
+
+On R13's database the same swaps had raised the worst FF hold only from
+-10.05 to -8.93 ps, since an LVT to RVT swap of a BUFx2 adds about 1 ps
+at FF and most failing scan paths there had no buffer. A reroute-based
+ECO on R13 (buffers added, wires of the changed nets destroyed, an
+incremental global route and a detailed route) spent more than 70 min in
+the router for 266 nets at 6 threads, with 25.6 GB, and stopped on
+DRT-1231 at a scan enable pin it had not touched. The stage therefore
+keeps to swaps, and the hold margin of the tree stage does the rest.
+
+Sign-off
+========
+
+The full ``signoff run`` on the routed GDS passed every check in both
+modes at SS, TT and FF. Its first pass failed only on the four pending
+rows of R13, under which nothing failed any more; they were removed and
+the run repeated. The table compares the figures with R13.
+
+============================  ====================  ====================
+Figure                        R13                   R14
+============================  ====================  ====================
+IR drop VDD, VSS              3.19%, 3.15%          2.16%, 2.02%
+IR estimate before routing    1.60%, 1.67%          2.26%, 2.11%
+hold FF, both modes           -10.0 ps, 35 ends     +4.3 ps
+hold TT                       +0.02 ps              +13.8 ps
+setup func SS                 +23.6 ps              +27.5 ps
+setup shift SS                +332.4 ps             +339.3 ps
+slew, worst pin               0.71 ns               0.313 ns
+clock pin slew TT             79.8 ps               44.3 ps
+clk_core port skew SS         -                     9.2 ps
+cell area                     9,324.9 um2           9,401.4 um2
+placed cells                  68,459                69,973
+power, workload               144.3 mW              144.4 mW
+router violations             0                     0
+============================  ====================  ====================
+
+The worst clock pin slew of each clock, read with the flow's view on the
+final database and the ECO stage's extraction, is given below in ps. It
+includes the RAM clock pins, which sign-off's clock slew check leaves to
+the macro's own limits and where each clock's worst lies for clk_core
+and clk_shift. The worst register clock pin at TT is 44.3 ps.
+
+=========  ======  ======  ======  ==============================================
+Clock      SS      TT      FF      Pin
+=========  ======  ======  ======  ==============================================
+clk_core   75.2    56.9    48.1    ``g_sample[21].u_sample.u_knot_ram.u_macro/rclk``
+clk_mon    48.1    38.6    34.4    ``u_engine.knot_wdata[45]_reg/CLK``
+clk_ring   36.8    29.0    25.7    ``u_ring_node.temp_table[1][6]_reg/CLK``
+clk_shift  75.2    56.9    48.1    ``g_sample[21].u_sample.u_knot_ram.u_macro/rclk``
+=========  ======  ======  ======  ==============================================
+
+The IR estimate on the tree-stage database read 0.10 and 0.09 points
+above sign-off on the routed database, within the 0.2 points asked of it.
+The worst slew pin (``place3984/A``, 0.313 ns at SS against 0.32 ns) is a
+data net of the placement repair, not a constant net.
+
+Not run
+=======
+
+``make signoff`` was not run as one pass from a clean checkout. The
+stages were run in order through make, but an IR estimate started with
+another thread count reran the stages up to placement with 4 threads; the
+chain was rebuilt with 8 threads, and the tree-stage database came out
+byte for byte the same, so global route stood. No other stage was rerun.

@@ -12,11 +12,10 @@ Signals route on M1 to M7, and M8 and M9 carry only the block's supply
 mesh, so no DSP wire may cross a copy below M9. The lane mapper abuts the
 west edge, and the DAC codes leave on the east edge toward the serializer.
 
-The figures in these notes come from run R13 (the routed and filled
-database that the last full sign-off read), from the project's own checks
-on it, and from the views built from it. The design is not yet signed off,
-and every figure marked as not measured on the signed database must be
-read again there.
+The figures in these notes come from run R14, the routed and filled
+database that sign-off passed (SIGNOFF PASS in both modes at SS, TT and
+FF), from the project's own checks on it, and from the views built from
+it.
 
 2 Placement
 ===========
@@ -99,7 +98,7 @@ clk_shift   100 MHz       scan shift only, drives every register in test
 The top balances its own clock trees against the block's insertion delay,
 which is given below from the clock pin of each clock to the clock pins of
 its registers and RAMs. The figures are from the project's clock tree
-check on the R13 database with sign-off's extracted parasitics and no
+check on the R14 database with sign-off's extracted parasitics and no
 derate, in ps. The gated branch of clk_core is behind the root clock gate
 and contains the 24 samples, the DAC code registers and the RAM read
 clocks. The free branch contains the input registers, capture and trigger,
@@ -108,10 +107,10 @@ the configuration copy, the knot bypass and the synchronizers.
 =========================  ======  =====================  =====================  =====================
 Clock, branch              Pins    SS min, mean, max      TT min, mean, max      FF min, mean, max
 =========================  ======  =====================  =====================  =====================
-clk_core, free             567     250.6, 259.8, 274.3    180.9, 189.7, 202.4    143.6, 152.1, 163.8
-clk_core, gated            3,073   243.3, 254.0, 288.3    178.7, 188.4, 215.8    143.9, 153.4, 176.6
-clk_mon                    4,470   213.7, 252.0, 274.3    159.2, 188.6, 210.7    130.9, 155.3, 177.9
-clk_ring                   485     125.5, 128.7, 131.9    91.8, 94.7, 97.7       73.7, 76.5, 79.4
+clk_core, free             567     271.1, 280.5, 296.2    195.2, 204.9, 218.9    155.7, 165.6, 179.1
+clk_core, gated            3,073   272.1, 282.0, 317.7    198.4, 208.4, 236.8    159.6, 170.2, 194.1
+clk_mon                    4,470   197.9, 239.0, 249.4    145.4, 176.2, 186.6    117.8, 142.9, 153.8
+clk_ring                   485     125.5, 129.0, 132.5    91.7, 94.9, 97.9       73.6, 76.6, 79.4
 =========================  ======  =====================  =====================  =====================
 
 The port registers of clk_core, on which the west and east budgets are
@@ -120,14 +119,14 @@ taken, arrive as follows in the same run.
 ===========================  ========  ========  ========
 Registers, mean arrival      SS (ps)   TT (ps)   FF (ps)
 ===========================  ========  ========  ========
-input registers (free)       263.3     194.5     157.6
-DAC code registers (gated)   251.3     185.8     150.8
+input registers (free)       285.3     210.8     172.2
+DAC code registers (gated)   276.6     203.3     165.0
 ===========================  ========  ========  ========
 
-The insertion delay of clk_shift in shift mode was not measured. In that
-mode clk_shift reaches the three scan muxes over separate trunks and then
-follows each functional tree, so its arrivals are those above plus the
-trunk of each mux.
+In shift mode clk_shift reaches the three scan muxes over separate trunks
+and then follows each functional tree. Sign-off's mean arrival of
+clk_shift at the registers is 307.8 ps at SS, 229.3 ps at TT and 187.6 ps
+at FF (R14, with derates). Its spread by branch was not measured.
 
 5 Port budgets
 ==============
@@ -269,7 +268,7 @@ Chains                      First flop                 Last flop
 ==========================  =========================  =========================
 
 The project's scan simulation shifted a pattern through every chain of
-the R13 netlist with no mismatch in 8,688 bits.
+the R14 netlist with no mismatch in 8,688 bits.
 
 10 Power
 ========
@@ -328,9 +327,10 @@ File                              Content
                                   mode and corner were made against
 ================================  ===============================================
 
-The hold-buffer area (3.42% of the standard-cell area, limit 10%) and the
-idle power ratio (9.81% of the sustained workload, limit 15%) are
-delivered as measured figures, both from the project's checks on R13. The
+The hold-buffer area (4.25% of the standard-cell area, 5,482 cells, limit
+10%) and the idle power ratio (9.72% of the sustained workload, 2.13 of
+21.91 mW, limit 15%) are delivered as measured figures, both from the
+project's checks on the signed R14 database. The
 knot macro has only a typical timing view, which is used with a 10%
 derate, so every timing figure through it is an estimate.
 
@@ -373,8 +373,9 @@ The project's ``check-views`` times a test top (``tests/cases/views_top``,
 a register of the top on every west, east, ring and scan port) in each
 mode at SS and FF, once on the models and once flat on the netlist and
 SPEF, and compares the setup and hold slack of every port. It fails when
-one differs by more than 5 ps. On the views of the R13 database the
-largest differences were as follows (model slack less flat slack, ps).
+one differs by more than 5 ps. On the views of the signed R14 database
+the largest differences were as follows (model slack less flat slack,
+ps).
 
 ======  ======  ================  =====
 Mode    Corner  Port checks       Worst
@@ -382,12 +383,11 @@ Mode    Corner  Port checks       Worst
 func    SS      522               1.92
 func    FF      522               0.84
 shift   SS      64                1.91
-shift   FF      64                0.83
+shift   FF      64                0.84
 ======  ======  ================  =====
 
 The largest differences are the hold of the inputs, where the model is
-optimistic by up to 1.9 ps at SS. These figures are not yet measured on
-the signed database.
+optimistic by up to 1.9 ps at SS.
 
 12.3 What the models leave out
 ------------------------------

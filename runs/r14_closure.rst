@@ -213,6 +213,30 @@ above sign-off on the routed database, within the 0.2 points asked of it.
 The worst slew pin (``place3984/A``, 0.313 ns at SS against 0.32 ns) is a
 data net of the placement repair, not a constant net.
 
+Own checks and views
+====================
+
+``make own-checks`` and ``make check-views`` ran after the sign-off run,
+on the final database with sign-off's parasitics. Every check passed.
+
+===================================  ============  ==========  ==========
+Check                                R13           R14         Limit
+===================================  ============  ==========  ==========
+clk_core insertion SS                288.3 ps      317.7 ps    350 ps
+clk_core skew SS                     45.0 ps       46.6 ps     80 ps
+clk_mon skew SS                      60.5 ps       51.5 ps     80 ps
+core branch offset SS                12.0 ps       8.6 ps      30 ps
+hold cells of cell area              3.42%         4.25%       10%
+idle power of the workload's         9.81%         9.72%       15%
+SLVT share                           1.87%         1.78%       25%
+utilization, final                   55.2%         55.6%       70%
+scan shift mismatches                0 of 8,688    0 of 8,688  0
+views against flat timing            -             1.92 ps     5 ps
+===================================  ============  ==========  ==========
+
+The clk_core insertion at SS rose by 29 ps, to 32 ps under its limit. Its
+worst pin is on the gated branch; the cause of the rise was not analysed.
+
 Not run
 =======
 

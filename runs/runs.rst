@@ -35,4 +35,7 @@ Run  Change                              Stage       WNS    TNS      Hold  Overf
 22   grid, SE tree, lockups by clock     placed      0.0    0        -     0         -    11,319      R14
 23   hold in each mode, 12 ps            cts         +5.1   0        +12   -         -    11,910      R14
 24   R14 global route                    grt         +3.1   0        +12   0         -    11,945      R14
+25   detailed route, 12 threads          route       -      -        -     -         0    -           R14
+26   threshold swaps, extracted          eco         +27.5  0        +4.3  -         0    -           R14
+27   full sign-off, SIGNOFF PASS         signoff     +27.5  0        +4.3  -         0    11,853      R14
 ===  ==================================  ==========  =====  =======  ====  ========  ===  ==========  ======

@@ -37,13 +37,22 @@ Figures that rest on the SRAM's typical-only timing view are estimates.
 | scan chains | 16, within 5% | 16 x 534 flops, 0%, 3 lockup latches | `scan_stitch.rpt`, R14 |
 | power on the workload | | 144.4 mW (RAMs 121.2 mW) | signoff, R14 |
 | cell area, utilization | 52% start, 70% routable | 9,401 um2, 55.6% | signoff, R14 |
+| clk_core insertion at SS | at most 350 ps | 317.7 ps (236.8 TT, 194.1 FF) | own check, R14 |
+| clk_core skew, RAM pins included | at most 80 ps | 46.6 SS, 41.7 TT, 38.5 FF | own check, R14 |
+| clk_mon and clk_ring skew | at most 80 ps | 51.5 SS, 41.2 TT, 36.0 FF; ring 7.1 SS | own check, R14 |
+| core branches at the port registers | within 30 ps | 8.6 SS, 7.5 TT, 7.2 FF | own check, R14 |
+| hold buffers and delay cells | under 10% of cell area | 4.25% (5,482 cells, 399.6 um2) | own check, R14 |
+| idle power against the workload's | at most 15% | 9.72% (2.13 of 21.91 mW) | own check, R14 |
+| SLVT share | at most 25% | 1.78% | own check, R14 |
+| scan shift through all chains | no mismatch | 0 of 8,688 bits | own check, R14 |
+| hand-off views against flat timing | within 5 ps a port | 1.92 ps (func SS) | `check-views`, R14 |
 | four-state RTL simulation | no unknown control output | 0 | own check |
 
-The project's own checks (clock insertion and skew, branch offset, hold
-cell share, idle power, SLVT share, utilization and the scan shift) and
-the check of the hand-off views run under `make signoff` after the
-sign-off command; their figures on R14 are given in the closing table of
-`runs/r14_closure.rst` where they were run.
+The own checks read the final database with the parasitics that
+`signoff run` extracted, except the scan shift (a logic simulation of the
+final netlist) and the four-state run (RTL). Every own check and the
+check of the hand-off views passed on R14 (`make own-checks` and
+`make check-views` after the sign-off run).
 
 ## Sign-off
 
@@ -79,8 +88,6 @@ Open:
 - `make signoff` has not been run as one pass from a clean checkout. The
   stages of R14 were run one after another as below, and the results
   above come from them.
-- The hand-off views were rebuilt on R14; the results of their check and
-  of the own checks are in `runs/r14_closure.rst` where they were run.
 - The broadcast buses `bypass_data` and `knot_tx_data` make most of the
   long vertical wires of the middle band; a trunk along each RAM row
   would shorten them, but it changes the frozen RTL or its buffering.

@@ -3,16 +3,16 @@ txlin,bench_idle_end_ns,14198
 txlin,bench_idle_start_ns,6198
 txlin,bench_latency_cycles,8
 txlin,bench_symbols_per_cycle,24
-txlin,cell_area_um2,9324.89
+txlin,cell_area_um2,9401.43
 txlin,core_area_um2,21499.1
 txlin,die_area_um2,22861.4
 txlin,excepted_endpoints,1608
 txlin,exceptions,22
-txlin,hold_slack_ns,-0.010049
+txlin,hold_slack_ns,0.004285
 txlin,max_delays_ns,0.9
 txlin,period_ns,0.9035
-txlin,power_mw,144.313
-txlin,setup_slack_ns,0.023627
+txlin,power_mw,144.441
+txlin,setup_slack_ns,0.027478
 txlin,synth_cells,63159
 txlin,timed_endpoints,37550
-txlin,wire_length_um,395923
+txlin,wire_length_um,396529

@@ -237,6 +237,15 @@ views against flat timing            -             1.92 ps     5 ps
 The clk_core insertion at SS rose by 29 ps, to 32 ps under its limit. Its
 worst pin is on the gated branch; the cause of the rise was not analysed.
 
+Release
+=======
+
+After the sign-off run, ``signoff run --record`` wrote
+``runs/signoff.csv`` (SIGNOFF PASS, 28 checks), and ``signoff run
+--release`` then gave SIGNOFF PASS with the release bars (29 checks, none
+open). That is release 1.0 of the block. A dry run of the CI from a fresh
+clone with an empty HOME passed in 855 s.
+
 Not run
 =======
 

@@ -16,7 +16,8 @@ flat, so sign-off's timing is already flat timing.
 ## Targets and results
 
 The figures below come from the RTL and flow of this README's commit
-(the frozen RTL with the one change of R10) and from the runs named
+(the frozen RTL with the one change of R10; the flow and constraint files
+are those of commit `1cc632d`, unchanged since) and from the runs named
 beside them: R14 for the flow (`runs/r14_closure.rst`), the full
 `signoff run` on its routed GDS (`runs/signoff.csv`), and the bench.
 Figures that rest on the SRAM's typical-only timing view are estimates.
@@ -91,6 +92,19 @@ Open:
 - The broadcast buses `bypass_data` and `knot_tx_data` make most of the
   long vertical wires of the middle band; a trunk along each RAM row
   would shorten them, but it changes the frozen RTL or its buffering.
+
+## Release 1.0
+
+Release 1.0 is the routed block of run R14, built by the flow of commit
+`1cc632d` (every stage up to date against the files of this README's
+commit). `signoff run signoff/txlin.toml --release` on it gives SIGNOFF
+PASS with the release bars applied (29 checks pass, none open), after a
+run with `--record` wrote `runs/signoff.csv`. Its main figures are setup
++27.5 ps (func, SS), hold +4.3 ps (FF), static drop 2.16% (VDD) and 2.02%
+(VSS), 144.4 mW on the workload, 9,401 um2 of cells on a 211.68 x 108.00
+um die, and 0 router violations. The hand-off views are built with
+`make views` and checked with `make check-views`. `make signoff` has not
+yet been timed as one pass from a clean checkout (see above).
 
 ## RTL freeze
 

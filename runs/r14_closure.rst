@@ -254,3 +254,5 @@ stages were run in order through make, but an IR estimate started with
 another thread count reran the stages up to placement with 4 threads; the
 chain was rebuilt with 8 threads, and the tree-stage database came out
 byte for byte the same, so global route stood. No other stage was rerun.
+R15 then ran ``make signoff`` once from a clean checkout and rebuilt
+this run byte for byte (``runs/r15_clean_rebuild.rst``).

@@ -38,4 +38,5 @@ Run  Change                              Stage       WNS    TNS      Hold  Overf
 25   detailed route, 12 threads          route       -      -        -     -         0    -           R14
 26   threshold swaps, extracted          eco         +27.5  0        +4.3  -         0    -           R14
 27   full sign-off, SIGNOFF PASS         signoff     +27.5  0        +4.3  -         0    11,853      R14
+28   make signoff, clean checkout        signoff     +27.5  0        +4.3  -         0    11,853      R15
 ===  ==================================  ==========  =====  =======  ====  ========  ===  ==========  ======

@@ -20,6 +20,10 @@ The figures below come from the RTL and flow of this README's commit
 are those of commit `1cc632d`, unchanged since) and from the runs named
 beside them: R14 for the flow (`runs/r14_closure.rst`), the full
 `signoff run` on its routed GDS (`runs/signoff.csv`), and the bench.
+R15 (`runs/r15_clean_rebuild.rst`) ran `make signoff` once from a clean
+checkout of commit `b357a94` and rebuilt R14 byte for byte (final
+database, DEF and netlist), with SIGNOFF PASS, so every R14 figure below
+is also R15's.
 Figures that rest on the SRAM's typical-only timing view are estimates.
 
 | Target | Limit | Measured | Run |
@@ -70,7 +74,9 @@ its LEF pins.
 
 ## Closed and open
 
-Closed: the specification, interface, integration notes and review
+Closed: `make signoff` from a clean checkout (R15: 3 h 06 min of wall
+time, 31.5 GiB peak, SIGNOFF PASS, every own check and `check-views`
+passing); the specification, interface, integration notes and review
 table; the reference model; the full RTL (frozen); the testbench, with
 coverage and mutants passing and every surviving mutant answered in the
 design review; the flow from RTL to a routed, filled GDS with no router
@@ -86,9 +92,19 @@ violation; the four items left open by R13, each at its cause:
 
 Open:
 
-- `make signoff` has not been run as one pass from a clean checkout. The
-  stages of R14 were run one after another as below, and the results
-  above come from them.
+- The ECO stage repairs hold by threshold swaps only; it does not route
+  changed nets again. Four trials of an ECO that adds buffers and
+  reroutes (one on R13, three in R15) each spent about 30 minutes a pass
+  in the detailed router over the whole die, showed several hundred
+  violations in its first pass, and met DRT-1231 at a scan enable pin
+  that no edit had touched. A late change that needs new
+  cells therefore costs about a full detailed route.
+- Hold at FF keeps 4.15 ps (shift) and 4.29 ps (func) in the block. A
+  top that times the block flat may read a few ps less; the hand-off
+  views carry the block's own figures.
+- The clk_core insertion at SS (317.7 ps against 350 ps) moves by one
+  BUFx2 when the branch match lands just outside its 10 ps tolerance
+  (R15 record); its worst pin is a RAM read clock.
 - The broadcast buses `bypass_data` and `knot_tx_data` make most of the
   long vertical wires of the middle band; a trunk along each RAM row
   would shorten them, but it changes the frozen RTL or its buffering.
@@ -103,8 +119,9 @@ run with `--record` wrote `runs/signoff.csv`. Its main figures are setup
 +27.5 ps (func, SS), hold +4.3 ps (FF), static drop 2.16% (VDD) and 2.02%
 (VSS), 144.4 mW on the workload, 9,401 um2 of cells on a 211.68 x 108.00
 um die, and 0 router violations. The hand-off views are built with
-`make views` and checked with `make check-views`. `make signoff` has not
-yet been timed as one pass from a clean checkout (see above).
+`make views` and checked with `make check-views`. `make signoff` from a
+clean checkout of commit `b357a94` rebuilt the same block and passed
+(R15).
 
 ## RTL freeze
 
@@ -154,9 +171,13 @@ part of a stage's inputs (`NUM_THREADS`, 8 by default, and
 `ROUTE_THREADS`, 12, for detailed routing, which runs alone), so runs
 repeat exactly.
 
-`make signoff` has not been timed as one run from a clean checkout. The
-stages of R14 took: floorplan 16 s, power grid 69 s, global placement
-6.0 min, stitching 16 s, placement 57 s, clock tree and hold by mode
-12.5 min, global route 16.5 min, detailed route 1 h 47 min at 12 threads
-(peak 31.4 GB), ECO 7.6 min, final and GDS 14 s; the full `signoff run`
-about 19 minutes.
+`make signoff` from a clean checkout (R15) took 3 h 06 min of wall time
+with a peak resident set of 31.5 GiB (the detailed router), exit status
+0: synthesis 64 s, floorplan 20 s, power grid 74 s, global placement
+5.4 min, stitching 15 s, placement 57 s, clock tree and hold by mode
+13.7 min, global route 15.2 min, detailed route 1 h 41 min at 12
+threads, ECO 7.7 min, final and GDS 14 s, views 11.6 min, `signoff run`
+17.2 min, own checks and `check-views` 10.3 min. Trials at 6 threads
+ran beside parts of it (not beside the detailed route), so these are
+upper bounds for an idle machine.
+The route needs about 32 GiB: run nothing large beside it.

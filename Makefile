@@ -34,7 +34,7 @@ FLOORPLAN_VARS = CORE_UTILIZATION CORE_ASPECT SIGNAL_LAYERS SUPPLY_LAYERS MACRO_
 SCAN_VARS      = SCAN_ENABLE SCAN_IN SCAN_OUT SCAN_CHAINS SCAN_BALANCE_PCT SCAN_LOCKUP \
                  SCAN_CLOCKS SCAN_SPLIT_GATED SCAN_SYNC_FIRST
 
-.PHONY: all synth floorplan pdn gpl stitch place flow ci signoff signoff-ci \
+.PHONY: all synth floorplan pdn gpl stitch place flow ci signoff signoff-ci signoff-ci-eco1 \
         signoff-early check-floorplan clean-flow
 
 all: final
@@ -122,21 +122,28 @@ check-floorplan: place
 	openroad -python -exit flow/check_floorplan.py $(PLACED_DB)
 
 include signoff/checks.mk
+include eco/eco1.mk
 
-# The sign-off command first, then the project's own checks, which read
-# the parasitics it extracts, and the check of the hand-off views. All run
-# even when one fails.
+# Release 1.0 and then its ECO, release 1.1: for each, the sign-off command
+# first, then the project's own checks, which read the parasitics it
+# extracts, and the check of the hand-off views. All run even when one
+# fails.
 signoff: final views
 	status=0; signoff run signoff/txlin.toml -j $(NUM_THREADS) || status=1; \
-	$(MAKE) own-checks || status=1; $(MAKE) check-views || status=1; exit $$status
+	$(MAKE) own-checks || status=1; $(MAKE) check-views || status=1; \
+	$(MAKE) eco1-signoff || status=1; exit $$status
 
 signoff-ci:
 	signoff run signoff/txlin.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff-ci
 
+# The patched sources of release 1.1 and its bench
+signoff-ci-eco1: eco1-src
+	signoff run signoff/txlin_eco1.toml --only lock,design,bench -j 4 --out build/signoff-ci-eco1
+
 signoff-early: place
 	signoff run signoff/txlin.toml --early $(PLACED_DB) --out build/signoff-early
 
-ci: signoff-ci signoff-early check-floorplan
+ci: signoff-ci signoff-ci-eco1 signoff-early check-floorplan
 
 clean-flow:
 	rm -rf $(BUILD_DIR)

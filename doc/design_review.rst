@@ -306,7 +306,9 @@ as it is to read in the specification.
      - low
      - The interface gives 400 ns from a select write to the new segment,
        and states that the two registers can come from different transfers
-       (interface sections 3 and 4).
+       (interface sections 3 and 4). Release 1.1 holds the slope at the
+       KNOT_BASE command, so the pair comes from one transfer (section 8,
+       E1 to E13).
      - ``+test=ring``, readback after a select write and during a
        broadcast
    * - F5
@@ -503,3 +505,152 @@ answered with a test or with the reason why no output can show it.
        of 0. The specification does
        not define a readback before the first status transfer.
      - reasoning
+
+8 Review of release 1.1
+=======================
+
+Release 1.1 adds a held knot slope to the ring node (interface
+description, section 3) and is built as an ECO on the routed database of
+release 1.0. Before design work, the plan of the change and of the ECO
+flow was read against the requirements and the specification, with the
+cases listed in the last paragraph of this section worked through. The
+findings are listed below with their fix and the test or run that covers
+each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 31 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - E1
+     - Nets of the patched netlist are matched to nets of the database by
+       random simulation. The change sits under the decode of address
+       0x0E, true for 1 in 256 random values, so a net of the old
+       read-back mux can look equal to the new one and be reused, which
+       brings back release 1.0. The held slope's enable can match any
+       other rare decode in the same way.
+     - high
+     - The simulation only proposes matches. Each reused net, and the
+       next-state function of every ring node register, is proved equal
+       by an SMT solver (z3) before it is used, and a refuted match is
+       copied instead. Near-constant vectors are never matched. On R18
+       the proof refuted 7 of the simulation's matches.
+     - R18 patch log; sign-off ``equiv`` and ``rtl``
+   * - E2
+     - New cells must reach their pins through the frozen wiring of the
+       densest band of the core, where M2 carries 47% of its tracks. A
+       pin without an access point stops the route (DRT-1231).
+     - high
+     - New cells go to the filler sites nearest their nets, and the route
+       of the changed nets holds every other wire as an obstacle. The
+       route's own report and sign-off's routing and DRC checks decide.
+     - R17, R18 route logs; sign-off ``routing``, ``drc``
+   * - E3
+     - The frozen table fails by construction: the new flops are new
+       clock sinks, and the swept gates and removed filler are start
+       cells that are gone.
+     - medium
+     - The ECO stage writes the table's exceptions from the patch, each
+       group with its reason, and fails when the committed table differs.
+     - sign-off ``frozen`` on R18
+   * - E4
+     - Timing before routing on the new endpoints alone misses paths that
+       pass through reused nets that gained pins, the other sinks of the
+       clock and scan enable leaves, and slew and capacitance limits. The
+       block keeps only 4.15 ps of hold at FF.
+     - medium
+     - Every data, scan and enable pin reached from a changed net, and
+       every register on a changed clock net, is timed in both modes.
+       Slew, capacitance and fanout are reported. After the route, the
+       release's own threshold-swap stage and timing by mode and corner
+       run on the extracted ECO database.
+     - R18 repair and close reports; sign-off ``slack``, ``slew``
+   * - E5
+     - Hold buffers added after the filler is restored have no free site,
+       and new cells need their supply pins connected.
+     - medium
+     - All new cells, hold buffers included, are placed before the filler
+       is restored once, followed by ``global_connect`` and a placement
+       check.
+     - R18 placement check; sign-off ``placement``, ``lvs``
+   * - E6
+     - A mutant that loads the held slope on every taken command, or on
+       any frame with 0x0D in its address byte, passes a bench that only
+       reads KNOT_BASE and KNOT_SLOPE in turn. A monitor reset between the
+       two reads is not tested.
+     - medium
+     - The new test puts other frames between the two reads (reads and
+       writes of other addresses, a write to KNOT_SLOPE, a command to
+       another node and a reply with address 0x0D, a short frame) with a
+       step of the slope in between, and resets each domain between the
+       two reads.
+     - ``+test=knot_pair``; sign-off ``mutants``
+   * - E7
+     - The specification still states that KNOT_SLOPE is at most 200 ns
+       old and can pair two blocks, that writes to read-only registers
+       are ignored, and that a monitor reset leaves nothing to say about
+       the ring. The reference model returns the status slope.
+     - medium
+     - Interface description, section 3 and 4, and specification, sections
+       5.2 and 8, restated for release 1.1 with the behaviour of release
+       1.0. The model change is part of the patch.
+     - this document
+   * - E8
+     - A test that places a status transfer in the cycle of the KNOT_BASE
+       command needs an internal signal, which a bench of the ports
+       cannot see.
+     - low
+     - The test moves the KNOT_BASE command over a full transfer period
+       around a step in one-cycle steps and checks that every pair read
+       is one that the segment had.
+     - ``+test=knot_pair``
+   * - E9
+     - If the clock and scan enable leaves are chosen before the new
+       flops are placed, or all go to one full leaf, the leaf exceeds the
+       24 sinks that the tree and the enable tree are built for.
+     - low
+     - Cells are placed by their data connections first. Each new flop
+       then takes the nearest leaf that stays at 24 sinks or fewer.
+     - R18 hookup report; own check ``clock_trees_ps``
+   * - E10
+     - The scan hop between the two flops where the new run is inserted
+       can pass a hold pad buffer, so it is not always one net.
+     - low
+     - The run is inserted after the last cell of the hop, so any pad
+       buffer stays ahead of the first new flop.
+     - scan shift simulation on R18
+   * - E11
+     - A scratch route without the release's layer settings routes the
+       changed clock leaf below M4.
+     - low
+     - The scratch session sets the release's signal and clock layers and
+       layer adjustments.
+     - R18 route log
+   * - E12
+     - The ECO configuration cannot include the release's, so its modes,
+       crossings, scan and exceptions must be repeated, and it has no
+       targets of its own.
+     - low
+     - Repeated in the ECO configuration, with its own goals.
+     - ``signoff validate`` of the ECO configuration
+   * - E13
+     - Two rows of the interface description's section 4 table render as
+       rows without an outcome, because their continuation lines start in
+       the first column (release 1.0).
+     - low
+     - Continuation text moved into the outcome column.
+     - this document
+
+The cases worked through without a fault: a status transfer in the cycle
+of the fourth byte (both values from the new word) and in the next cycle
+(both from the old word); a write to KNOT_BASE (nothing stored, the held
+slope loaded); a ring reset in the reply cycle, between the two commands
+and before any KNOT_BASE command; KNOT_SELECT written between the two
+commands or less than 400 ns before KNOT_BASE; frames to other nodes,
+replies, short and dropped frames (no load); chain balance (545 against
+534 flops, 2.1%); no lockup latch, since the new flops join a run of
+clk_ring flops; antennas, since the route adds no new rule.

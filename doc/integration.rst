@@ -172,6 +172,18 @@ and clk_shift) for setup and 10 ps for hold, with 5% early and late
 derates on cells and nets and 10% on the knot RAMs, whose Liberty view is
 typical only.
 
+The clock ports are assumed to be driven the same way, by a BUFx2 (RVT)
+beside each pin. On the block's own port wiring this gives transitions at
+FF of 51 ps (clk_core), 34 ps (clk_mon), 20 ps (clk_ring) and 46 ps
+(clk_shift). A test top with two copies at the lane pitch, each clock port
+driven by its own BUFx2 (RVT) through 10 um of M5 (64, 46, 29 and 58 ps at
+the ports), was timed flat at FF on the hand-off netlist and SPEF of
+release 1.0 (run R19). Each copy read the block's own worst hold, +4.29 ps
+in both modes, and no endpoint moved by more than 0.01 ps, because the
+worst paths part below a leaf buffer of the block's tree and the top's
+buffer is common to launch and capture. A top that times the block flat
+therefore needs no hold margin beyond the block's own figure.
+
 6 Resets
 ========
 

@@ -95,7 +95,8 @@ forward the short frame without acting on it. Between forwarded frames,
 
 The registers are 16 bits wide and listed below. Signed fields read back
 sign-extended to 16 bits and unsigned fields zero-extended. Writes to
-read-only or unused addresses are ignored, and unused addresses read 0.
+read-only or unused addresses store nothing, and unused addresses read 0.
+A write to KNOT_BASE still loads the held slope, as described below.
 INTERVAL and CAPTURE read back the value written, before the limits that
 their functions apply.
 Post-filter coefficients of taps at or beyond ``POST_TAPS`` read 0 and
@@ -120,20 +121,40 @@ Address    Name          Type  Bits    Reset       Function
 0x0A       CAPTURE       RW    4:0     0           sample position of the record; above 23 acts as 23
 0x0C       KNOT_SELECT   RW    5:0     0           segment shown by KNOT_BASE and KNOT_SLOPE
 0x0D       KNOT_BASE     RO    11:0    0           base of the selected segment, master copy
-0x0E       KNOT_SLOPE    RO    10:0    0           slope of the selected segment, signed
+0x0E       KNOT_SLOPE    RO    10:0    0           slope held by the last command at KNOT_BASE, signed
 0x10-0x1F  TEMP_TABLE    RW    11:0    0           bias b for temperature index 0 to 15, signed
 =========  ============  ====  ======  ==========  ==============================================
 
-STATUS, KNOT_BASE and KNOT_SLOPE are the engine's values as last
-transferred to the ring domain, at most 200 ns old. They read 0 after a ring
-reset until the first transfer. A KNOT_SELECT write reaches the engine
-within 200 ns, and the selected segment returns within a further 200 ns, so
-KNOT_BASE and KNOT_SLOPE show the new segment from 400 ns after the write's
-last byte. The two registers are read by separate frames and can come from
-different transfers, so a step of their word between the two reads pairs a
-base and a slope of different blocks. The temperature index is
-``mon_temp[9:6]`` of the last strobe taken. The bias sent to the core is
-the TEMP_TABLE entry at the current temperature index.
+STATUS and KNOT_BASE are the engine's values as last transferred to the
+ring domain, at most 200 ns old. They read 0 after a ring reset until the
+first transfer. The temperature index is ``mon_temp[9:6]`` of the last
+strobe taken. The bias sent to the core is the TEMP_TABLE entry at the
+current temperature index.
+
+Every command taken at KNOT_BASE, read or write, replies with the base of
+the current status word and loads the slope of the same word into a held
+slope register. Its write data is ignored. A command at KNOT_SLOPE replies
+with the held slope, so a KNOT_BASE read followed by a KNOT_SLOPE read
+returns the base and slope of one segment of one block, whatever status
+transfers occur between them. The held slope is 0 after a ring reset until
+the first command at KNOT_BASE, and is kept through a monitor or core
+reset. The status word used is the last one transferred before the ring
+cycle that follows the command's fourth byte, so a transfer that completes
+in the cycle of the fourth byte is used and one that completes in the next
+cycle is not.
+
+A KNOT_SELECT write reaches the engine within 200 ns, and the selected
+segment returns within a further 200 ns. KNOT_BASE shows the new segment
+from 400 ns after the write's last byte. A monitor reset clears the
+engine's copy of the setting, so KNOT_BASE can show segment 0 until 400 ns
+after the reset ends. KNOT_SLOPE shows it only after a
+command at KNOT_BASE taken 400 ns or more after the write, since a KNOT_SLOPE
+read alone returns the slope held by the last KNOT_BASE command.
+
+Release 1.0 has no held slope. There, KNOT_SLOPE replies with the slope of
+the status word current at its own command, like KNOT_BASE, and reads 0
+after a ring reset until the first transfer. A step of the word between the
+two reads can pair a base and a slope of different blocks.
 
 4 Requests that meet
 ====================
@@ -145,8 +166,7 @@ given below.
 Case                                             Outcome
 ===============================================  ==================================================================
 RAM read meeting the write of the same word      old or new word, never another; once the new word is read, the
-                                                 old one is not read again
-(knot bypass)
+                                                 old one is not read again (knot bypass)
 record and strobe                                either order; they are paired when both are held
 second strobe while one is held                  the new strobe replaces the held one
 strobe with no record for 16 monitor cycles      discarded
@@ -165,11 +185,16 @@ trigger during a block's broadcast               none: the 32nd record is acknow
 trigger during the rewrite after a monitor       handled as usual; updates only the temperature, since every
 reset                                            code is invalid
 core reset during an adc_trigger pulse           the pulse ends at the clearing edge; one strobe or none, and the
-                                                 time-outs discard either
-outcome
+                                                 time-outs discard either outcome
 first trigger after a core reset                 not before 2,048 core cycles after the reset ends
-KNOT_BASE or KNOT_SLOPE after a KNOT_SELECT      the new segment from 400 ns after the write; before that, either
-write                                            segment
-KNOT_BASE and KNOT_SLOPE read around a step      can belong to different blocks
-of their word
+KNOT_BASE after a KNOT_SELECT write              the new segment from 400 ns after the write; before that, either
+                                                 segment
+KNOT_SLOPE after a KNOT_SELECT write             the slope held by the last KNOT_BASE command, so the new segment
+                                                 only through a KNOT_BASE command 400 ns or more after the write
+KNOT_BASE and KNOT_SLOPE read around a step      one block: the slope is held from the word whose base the
+of their word                                    KNOT_BASE command returned (release 1.0: can belong to different
+                                                 blocks)
+status transfer in the cycle of a KNOT_BASE      base and held slope both come from the new word if the transfer
+command                                          completes in the cycle of the fourth byte, both from the old word
+                                                 if it completes in the next cycle
 ===============================================  ==================================================================

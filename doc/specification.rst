@@ -232,8 +232,10 @@ until then every code is invalid. Strobes are ignored for 80 monitor
 cycles after the reset ends.
 
 A ring reset alone restores the register defaults, which reach the core
-and the engine within 200 ns of the reset's end. Frames that begin during
-the reset are dropped.
+and the engine within 200 ns of the reset's end, and clears the held knot
+slope. Frames that begin during the reset are dropped. The held knot slope
+is kept through a monitor reset, so KNOT_SLOPE returns the slope held
+before it until the next command at KNOT_BASE.
 
 No port accepts a transfer while the logic behind it is in reset:
 symbols are taken as invalid, strobes are ignored and frames are dropped.
@@ -397,8 +399,11 @@ register map are given in the interface description.
 
 Configuration is sent to the core and the engine continuously, and status
 is received continuously. A register write takes effect in the core and
-the engine within 200 ns of the frame's last byte. Status and knot
-readback are at most 200 ns older than the read.
+the engine within 200 ns of the frame's last byte. Status and knot base
+readback are at most 200 ns older than the read. A command at KNOT_BASE
+also loads the slope of the same status word into a held slope register,
+which KNOT_SLOPE returns, so the two reads give one segment of one block
+(release 1.1; release 1.0 returns the current slope at KNOT_SLOPE).
 
 9 Floorplan and power
 =====================

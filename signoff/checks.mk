@@ -150,3 +150,15 @@ own-checks-selftest:
 	@python3 $(CHECK_SCRIPTS)/selftest.py --table $(BAD_TABLE) \
 	  scan_shift_mismatches four_state_unknowns clock_trees_ps branch_offset_ps \
 	  hold_cell_area_pct idle_power_ratio_pct slvt_share_pct utilization_pct
+
+# ----------------------------------------------------------------------------
+# Hold of two copies timed flat at FF against the block alone (measurement)
+# ----------------------------------------------------------------------------
+
+FLAT_TOP_VIEWS ?= build/txlin/views
+
+.PHONY: flat-top-hold
+flat-top-hold:
+	FLAT_TOP_WORK=$(CHECKS_DIR)/flat_top FLAT_TOP_NETLIST=$(FLAT_TOP_VIEWS)/txlin.v \
+	  FLAT_TOP_SPEF=$(FLAT_TOP_VIEWS)/txlin_FAST.spef FLAT_TOP_THREADS=4 \
+	  sta -no_init -no_splash -threads 4 -exit tests/cases/flat_top/flat_top.tcl

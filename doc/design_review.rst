@@ -545,23 +545,27 @@ each.
        densest band of the core, where M2 carries 47% of its tracks. A
        pin without an access point stops the route (DRT-1231).
      - high
-     - New cells go to the filler sites nearest their nets, and the route
-       of the changed nets holds every other wire as an obstacle. The
-       route's own report and sign-off's routing and DRC checks decide.
-     - R17, R18 route logs; sign-off ``routing``, ``drc``
+     - New cells go to the filler sites nearest their nets where no held
+       M2 wire crosses a pin (R17), and the route of the changed nets
+       holds every other wire. Not closed: the router reported no fault,
+       yet sign-off finds shorts and corner spacing faults between changed
+       and held nets (R18), so release 1.1 is not signed off.
+     - R17, R18; sign-off ``routing``, ``drc``, ``lvs`` (open)
    * - E3
      - The frozen table fails by construction: the new flops are new
        clock sinks, and the swept gates and removed filler are start
        cells that are gone.
      - medium
-     - The ECO stage writes the table's exceptions from the patch, each
-       group with its reason, and fails when the committed table differs.
+     - The ECO stage writes the table's exceptions from the patch (the
+       new registers and the swept gates, the only changes that the check
+       counts among the kept items) and fails when the committed table
+       differs.
      - sign-off ``frozen`` on R18
    * - E4
      - Timing before routing on the new endpoints alone misses paths that
        pass through reused nets that gained pins, the other sinks of the
        clock and scan enable leaves, and slew and capacitance limits. The
-       block keeps only 4.15 ps of hold at FF.
+       block keeps only 4.29 ps of hold at FF.
      - medium
      - Every data, scan and enable pin reached from a changed net, and
        every register on a changed clock net, is timed in both modes.

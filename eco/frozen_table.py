@@ -66,20 +66,17 @@ if unexplained:
 # Brackets and their escapes become wildcards, so that a name matches
 # whether it is printed with escapes or without, and is not read as a
 # character class.
-def toml_list(names, indent=12):
-    pad = " " * indent
+def toml_list(names):
     patterns = sorted({re.sub(r"[\\\[\]]+", "*", name) for name in names})
-    return "[\n" + "".join(f"{pad}'{pattern}',\n" for pattern in patterns) + " " * (indent - 2) + "]"
+    return "\n".join(f"    '{pattern}'," for pattern in patterns)
 
 
 new_registers = sorted(report["new_registers"])
 patch_cells = sorted(set(added) - {c for c in added if c.startswith("ECO1_FILL_")} - set(new_registers))
-groups = [
-    (new_registers, "new held slope registers of the ring node, scan flops on the nearest clk_ring leaves"),
-    (patch_cells, "gates copied from the patched netlist's cones and hold buffers of the new endpoints"),
-    (swept, "gates of the old cones that the patch leaves without a load, swept"),
-    (fillers + ["ECO1_FILL_*"], "filler taken out where new cells stand, and the filler of the gaps left beside them"),
-]
+# The frozen check counts, among the kept items, the swept gates (start
+# cells removed) and the new registers (clock sinks added). An exception
+# must match one of its changes, so only those two groups are listed. New
+# gates, hold buffers and filler are not start cells and need no entry.
 text = f'''# ============================================================================
 # txlin_eco1_frozen.toml  Frozen table of release 1.1 (generated)
 # ============================================================================
@@ -90,10 +87,14 @@ text = f'''# ===================================================================
 [frozen]
 start  = "{start_path}"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "release 1.1 is a functional ECO on the routed database of release 1.0"
+reason = "release 1.1 adds the held slope registers as clock sinks on the nearest clk_ring leaf and sweeps the gates of the old cones that the patch leaves without a load"
+except = [
+    # New held slope registers, scan flops on the nearest clk_ring leaf
+{toml_list(new_registers)}
+    # Gates of the old cones without a load after the patch, swept
+{toml_list(swept)}
+]
 '''
-for names, reason in groups:
-    text += f"\n[[frozen.except]]\nnames  = {toml_list(names, 4)}\nreason = \"{reason}\"\n"
 with open(setting("OUT_TOML"), "w") as handle:
     handle.write(text)
 print(f"frozen_table: {len(added)} cells added, {len(removed)} removed ({len(swept)} swept, {len(fillers)} fillers), "

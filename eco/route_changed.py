@@ -45,6 +45,31 @@ if missing:
 # Every other net is held: its shapes become special wires
 # ----------------------------------------------------------------------------
 
+# With ECO_HOLD_OBSTRUCTIONS=1 the held shapes near the changed nets also
+# become routing obstructions. The router does not keep clear of special
+# wires of signal nets everywhere (R18), but with the obstructions it did
+# not converge either, so the release's stage leaves them off.
+OBSTRUCT = os.environ.get("ECO_HOLD_OBSTRUCTIONS", "0") == "1"
+MARGIN = 20000
+xs, ys = [], []
+for name in changed:
+    for iterm in block.findNet(name).getITerms():
+        x, y = iterm.getInst().getLocation()
+        xs.append(x)
+        ys.append(y)
+region = (min(xs) - MARGIN, min(ys) - MARGIN, max(xs) + MARGIN, max(ys) + MARGIN)
+via_boxes = {}
+obstructions = 0
+
+
+def obstruct(layer, x0, y0, x1, y1):
+    global obstructions
+    if not OBSTRUCT or x1 < region[0] or x0 > region[2] or y1 < region[1] or y0 > region[3]:
+        return
+    odb.dbObstruction_create(block, layer, x0, y0, x1, y1)
+    obstructions += 1
+
+
 rects = wires.def_net_rects(patched_def)
 held = boxes = 0
 for net in block.getNets():
@@ -62,17 +87,26 @@ for net in block.getNets():
     for box in wires.path_shapes(wire):
         if box.isVia():
             x, y = box.getViaXY()
-            odb.dbSBox_create(swire, box.getTechVia() or box.getVia(), x, y, "NONE")
+            via = box.getTechVia() or box.getVia()
+            odb.dbSBox_create(swire, via, x, y, "NONE")
+            if via.getName() not in via_boxes:
+                via_boxes[via.getName()] = [(v.getTechLayer(), v.xMin(), v.yMin(), v.xMax(), v.yMax())
+                                            for v in via.getBoxes() if v.getTechLayer() is not None]
+            for layer, x0, y0, x1, y1 in via_boxes[via.getName()]:
+                obstruct(layer, x + x0, y + y0, x + x1, y + y1)
         else:
             odb.dbSBox_create(swire, box.getTechLayer(), box.xMin(), box.yMin(), box.xMax(), box.yMax(), "NONE")
+            obstruct(box.getTechLayer(), box.xMin(), box.yMin(), box.xMax(), box.yMax())
         boxes += 1
     for layer, x, y, dx1, dy1, dx2, dy2 in rects.get(net.getName(), []):
-        odb.dbSBox_create(swire, block.getTech().findLayer(layer), x + dx1, y + dy1, x + dx2, y + dy2, "NONE")
+        layer = block.getTech().findLayer(layer)
+        odb.dbSBox_create(swire, layer, x + dx1, y + dy1, x + dx2, y + dy2, "NONE")
+        obstruct(layer, x + dx1, y + dy1, x + dx2, y + dy2)
         boxes += 1
     odb.dbWire_destroy(wire)
     held += 1
-print(f"route_changed: {held} nets held as {boxes} special shapes, {len(changed)} nets to route, "
-      f"{time.time() - start:.0f} s")
+print(f"route_changed: {held} nets held as {boxes} special shapes, {obstructions} obstructions near the "
+      f"changed nets, {len(changed)} nets to route, {time.time() - start:.0f} s")
 
 # ----------------------------------------------------------------------------
 # Route

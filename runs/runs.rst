@@ -39,4 +39,9 @@ Run  Change                              Stage       WNS    TNS      Hold  Overf
 26   threshold swaps, extracted          eco         +27.5  0        +4.3  -         0    -           R14
 27   full sign-off, SIGNOFF PASS         signoff     +27.5  0        +4.3  -         0    11,853      R14
 28   make signoff, clean checkout        signoff     +27.5  0        +4.3  -         0    11,853      R15
+29   release 1.0 on a new machine        signoff     +27.5  0        +4.3  -         0    11,853      R16
+30   4 buffers, held-wire route          route       -      -        -     -         0    -           R17
+31   release 1.1 ECO, held-wire route    eco1        +27.5  0        +4.3  -         0    -           R18
+32   release 1.1 sign-off                signoff     +27.5  0        +4.3  -         69   11,862      R18
+33   two copies timed flat at FF         sta         -      -        +4.3  -         -    -           R19
 ===  ==================================  ==========  =====  =======  ====  ========  ===  ==========  ======

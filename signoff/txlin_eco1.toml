@@ -86,21 +86,22 @@ load_ff = 5
 # ----------------------------------------------------------------------------
 
 # The route of the changed nets moves no other wire: every rerouted net is
-# one whose pins the patch changed (eco1 stage, changes.py: 362 nets).
+# one whose pins the patch changed (362, eco1 stage) or a net swept with
+# its gates (93).
 [[goal]]
 figure = "nets_rerouted"
-max    = 362
+max    = 455
 
 [[goal]]
 figure = "cells_moved"
 max    = 0
 
-# 176 cells of the patch, 1 hold buffer and the filler of the gaps; 93 swept
-# gates and 192 filler cells taken out
+# 165 copied gates, 11 registers and 1 hold buffer; 93 swept gates. The
+# check does not count filler.
 [[goal]]
 figure = "cells_added"
-max    = 455
+max    = 177
 
 [[goal]]
 figure = "cells_removed"
-max    = 285
+max    = 93

@@ -13,7 +13,23 @@ flat, so sign-off's timing is already flat timing.
 
 ![Routed layout](runs/routed.png)
 
+## Releases
+
+The releases are listed below. Release 1.1 is built as an ECO on the
+routed database of release 1.0, which `make signoff` still rebuilds.
+
+| Release | Change | Commit | Runs | Verdict |
+|---|---|---|---|---|
+| 1.0 | first release | `b357a94` (flow of `1cc632d`) | R14, R15, R16 | SIGNOFF PASS, also with `--release` (R14); rebuilt with SIGNOFF PASS by R15 and R16 |
+| 1.1 | KNOT_SLOPE returns the slope held at the last KNOT_BASE command, so the pair read is coherent (interface description, section 3) | this README's commit | R17, R18 | not signed off: SIGNOFF FAIL on routing, drc and lvs of the ECO's route (R18), listed in `signoff/pending` |
+
 ## Targets and results
+
+Release 1.1 is not signed off, so the table below is still that of
+release 1.0. Its sign-off run (R18) reads the same setup (+27.48 ps),
+hold (+4.285 ps), static drop (2.163%) and power (144.45 mW), with
+9,410.08 um2 of cells and 70,057 placed cells. The targets of the ECO
+itself are in the section on release 1.1 below.
 
 The figures below come from the RTL and flow of this README's commit
 (the frozen RTL with the one change of R10; the flow and constraint files
@@ -76,7 +92,8 @@ its LEF pins.
 
 Closed: `make signoff` from a clean checkout (R15: 3 h 06 min of wall
 time, 31.5 GiB peak, SIGNOFF PASS, every own check and `check-views`
-passing); the specification, interface, integration notes and review
+passing; repeated on a new machine by R16, 3 h 40 min, with the same
+figures); the specification, interface, integration notes and review
 table; the reference model; the full RTL (frozen); the testbench, with
 coverage and mutants passing and every surviving mutant answered in the
 design review; the flow from RTL to a routed, filled GDS with no router
@@ -90,18 +107,29 @@ violation; the four items left open by R13, each at its cause:
 - hold, repaired in each sign-off mode, and an ECO stage that swaps
   threshold flavours on extracted parasitics (three buffers in R14).
 
+Also closed: the hold margin of a flat top. Two copies at the lane
+pitch, timed flat at FF on the hand-off netlist and SPEF, read the
+block's own worst hold, +4.285 ps in both modes, with no endpoint moving
+by more than 0.01 ps (R19, `make flat-top-hold`). The figure of 4.15 ps
+quoted earlier for shift mode came from a session with all three corners
+loaded; one corner at a time, as sign-off times it, both modes read
++4.285 ps.
+
 Open:
 
-- The ECO stage repairs hold by threshold swaps only; it does not route
-  changed nets again. Four trials of an ECO that adds buffers and
-  reroutes (one on R13, three in R15) each spent about 30 minutes a pass
-  in the detailed router over the whole die, showed several hundred
-  violations in its first pass, and met DRT-1231 at a scan enable pin
-  that no edit had touched. A late change that needs new
-  cells therefore costs about a full detailed route.
-- Hold at FF keeps 4.15 ps (shift) and 4.29 ps (func) in the block. A
-  top that times the block flat may read a few ps less; the hand-off
-  views carry the block's own figures.
+- Release 1.1 is not signed off (R18). The ECO flow works up to the
+  route: the patch is proved (equiv and rtl pass), the bench and gate
+  simulation pass, timing and power are those of release 1.0, and the
+  route of only the 362 changed nets, with every other wire held, takes
+  4.7 minutes and moves no other wire. But the router does not keep
+  clear of the held wires everywhere: sign-off finds 2 shorts and 67
+  corner spacing faults in `routing`, 34 in `drc` and 1 short in `lvs`,
+  all between a changed and a held net, while the router reported none.
+  Holding the nearby shapes as obstructions as well left the router at
+  14 violations. This is the third method for an ECO with new cells
+  (whole-die reroute in R13 and R15, held wiring in R17 and R18); each
+  has missed, so the item stays open with these figures and cause. The
+  release flow's ECO stage still repairs hold by threshold swaps only.
 - The clk_core insertion at SS (317.7 ps against 350 ps) moves by one
   BUFx2 when the branch match lands just outside its 10 ps tolerance
   (R15 record); its worst pin is a RAM read clock.
@@ -123,6 +151,30 @@ um die, and 0 router violations. The hand-off views are built with
 clean checkout of commit `b357a94` rebuilt the same block and passed
 (R15).
 
+## Release 1.1
+
+`make eco1` applies `eco/knot_pair.patch` to a copy of the RTL, model
+and bench, synthesizes it with the release's script, and runs the ECO
+stages of `eco/eco1.mk` on release 1.0's final database (R18):
+
+| Target of release 1.1 | Goal | Measured (R18) |
+|---|---|---|
+| sign-off of `signoff/txlin_eco1.toml` | SIGNOFF PASS | FAIL: routing, drc, lvs (route faults); 24 checks pass |
+| `equiv`, `rtl` on the patched design | pass | pass |
+| new bench run `knot_pair` | fails on 1.0, passes on 1.1 and the netlist | 98 errors on 1.0; passes on 1.1 RTL and in `gatesim` |
+| mutants on the patched design | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 |
+| nets rerouted | the nets whose pins changed | 455 in sign-off's `frozen` (362 routed, 93 swept); no other net's wire moved |
+| route step, 12 threads | under 5 min | 4.7 min (282 s), beside a sign-off run |
+| whole ECO, patch to GDS | under 20 min | 21 min 11 s, beside a sign-off run |
+| cells (`frozen`) | | 177 added, 93 removed, 0 moved; and 278 filler cells added, 192 removed |
+| scan chains | within 5%, no new lockup | 534 to 545 flops (2.06%), none added |
+| scan shift, four-state | no mismatch, no unknown | 0 of 8,555 flops, 0 |
+| setup, hold | 0 | +27.48 ps (func SS), +4.285 ps (FF) |
+
+Not run on release 1.1: `signoff run --release`, the own checks other
+than scan shift and four-state, the views check, and `make signoff` from
+a clean checkout with the ECO included.
+
 ## RTL freeze
 
 The RTL was frozen at commit `cf1f8d4`. A later RTL change needs a
@@ -140,7 +192,8 @@ the symbol registers hold while `sym_idle` is high (R10).
 | `tests/` | generator of the bench's case files, and the files it writes |
 | `constraints/` | SDC for the `func` and `shift` modes, and the merged flow SDC |
 | `flow/` | Yosys and OpenROAD stages, Python on OpenDB for floorplan, pins and scan |
-| `signoff/` | sign-off configuration, locked limits and open items |
+| `signoff/` | sign-off configurations of release 1.0 and 1.1, locked limits and open items |
+| `eco/` | release 1.1: the patch, its design file and the ECO stages |
 | `doc/` | specification, interface, integration notes and design review |
 | `runs/` | table of runs and a record of each run that decided something |
 
@@ -148,7 +201,8 @@ the symbol registers hold while `sym_idle` is high (R10).
 
 The project needs the installed `signoff` command (the project's
 sign-off; only its `SIGNOFF PASS` is signed off), Yosys with `read_slang`,
-OpenROAD, Verilator, Icarus Verilog, KLayout and the ASAP7 platform of
+OpenROAD, Verilator, Icarus Verilog, KLayout, z3 and GNU patch (for
+release 1.1's ECO) and the ASAP7 platform of
 OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`, read in place.
 
 ## Commands
@@ -157,13 +211,16 @@ The test command is `make ci`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | bench, coverage and mutants through `signoff`, the flow through placement, `signoff run --early` on the placed database, and the floorplan check |
+| `make ci` | bench, coverage and mutants through `signoff`, release 1.1's patched bench, the flow through placement, `signoff run --early` on the placed database, and the floorplan check |
 | `make place` | synthesis, floorplan, power grid, global placement, scan stitching and detailed placement |
 | `make ir` | the static IR estimate on the database of the tree stage |
 | `make final` | clock tree, global and detailed routing, fill, the ECO stage and GDS |
 | `make views` | hand-off views: GDS, abstract LEF, netlist, SPEF, and Liberty and SDC per mode and corner |
 | `make timing-modes` | the flow's timing view of each mode at SS, TT and FF on the final database |
-| `make signoff` | every result from a clean checkout to GDS, then `signoff run`, the own checks and `check-views` |
+| `make eco1` | release 1.1: the patched sources, their synthesis, the ECO on release 1.0's final database, close and GDS |
+| `make eco1-views`, `make eco1-signoff` | release 1.1's hand-off views; its sign-off run, own checks and views check |
+| `make flat-top-hold` | hold of two copies timed flat at FF against the block alone |
+| `make signoff` | every result from a clean checkout to GDS, then `signoff run`, the own checks and `check-views`, for release 1.0 and then release 1.1 |
 
 Each stage reruns only when the content of its inputs changes, and writes
 its database, log and report under `build/txlin/`. The thread count is
@@ -180,4 +237,7 @@ threads, ECO 7.7 min, final and GDS 14 s, views 11.6 min, `signoff run`
 17.2 min, own checks and `check-views` 10.3 min. Trials at 6 threads
 ran beside parts of it (not beside the detailed route), so these are
 upper bounds for an idle machine.
-The route needs about 32 GiB: run nothing large beside it.
+The route needs about 32 GiB: run nothing large beside it. On the
+machine of R16 the same run took 3 h 40 min (detailed route 1 h 49 min).
+`make signoff` now goes on into release 1.1 (`make eco1-signoff`); that
+whole sequence has not yet been run from a clean checkout.

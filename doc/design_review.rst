@@ -308,7 +308,7 @@ as it is to read in the specification.
        and states that the two registers can come from different transfers
        (interface sections 3 and 4). Release 1.1 holds the slope at the
        KNOT_BASE command, so the pair comes from one transfer (section 8,
-       E1 to E13).
+       E1 to E16).
      - ``+test=ring``, readback after a select write and during a
        broadcast
    * - F5
@@ -515,7 +515,7 @@ release 1.0. Before design work, the plan of the change and of the ECO
 flow was read against the requirements and the specification, with the
 cases listed in the last paragraph of this section worked through. The
 findings are listed below with their fix and the test or run that covers
-each.
+each; E14 to E16 were found later, on the ECO's runs.
 
 .. list-table::
    :header-rows: 1
@@ -547,10 +547,10 @@ each.
      - high
      - New cells go to the filler sites nearest their nets where no held
        M2 wire crosses a pin (R17), and the route of the changed nets
-       holds every other wire. Not closed: the router reported no fault,
-       yet sign-off finds shorts and corner spacing faults between changed
-       and held nets (R18), so release 1.1 is not signed off.
-     - R17, R18; sign-off ``routing``, ``drc``, ``lvs`` (open)
+       holds every other wire. In R18 the router reported no fault, yet
+       sign-off found shorts and corner spacing faults between changed
+       and held nets; their causes and fixes are E14 and E15 (R20).
+     - R17, R18, R20; sign-off ``routing``, ``drc``, ``lvs``
    * - E3
      - The frozen table fails by construction: the new flops are new
        clock sinks, and the swept gates and removed filler are start
@@ -618,8 +618,9 @@ each.
        24 sinks that the tree and the enable tree are built for.
      - low
      - Cells are placed by their data connections first. Each new flop
-       then takes the nearest leaf that stays at 24 sinks or fewer.
-     - R18 hookup report; own check ``clock_trees_ps``
+       then takes the nearest leaf; a scan enable leaf stays at 24 sinks
+       or fewer, a clock leaf at 26 (E16).
+     - R20 hookup report; own check ``clock_trees_ps``
    * - E10
      - The scan hop between the two flops where the new run is inserted
        can pass a hold pad buffer, so it is not always one net.
@@ -648,6 +649,35 @@ each.
      - low
      - Continuation text moved into the outcome column.
      - this document
+   * - E14
+     - Found after R18: a new cell's own M1 and M2 shapes can lie under
+       or beside a held wire. The scan flop's scan enable pin is an M2 bar
+       across the cell, and on former filler it shorted to a held clock
+       wire before any route.
+     - high
+     - A site is taken only when every M1 and M2 shape of the new cell
+       keeps side, end-of-line and corner spacing from every held shape,
+       gathered as far as the search for a site reaches.
+     - R20; sign-off ``routing``, ``lvs``
+   * - E15
+     - Found after R18: the router's rule checks do not test new wires
+       against held nets that are special wires, so its count of zero
+       hid corner spacings and shorts. Obstructions do not carry the
+       corner rule either.
+     - high
+     - The route runs in rounds, each followed by the router's rule check
+       on the spliced database against release 1.0's markers; held nets
+       near a fault stay regular nets with fixed wires in the next round,
+       and the stage checks that those wires did not move.
+     - R20 route rounds; sign-off ``routing``, ``drc``
+   * - E16
+     - Found on R20's second run: every clk_ring leaf but one is full at
+       24 sinks, and that one lies at the domain's edge, so the far new
+       flops saw 64 ps of clock slew at TT against 60 ps.
+     - medium
+     - A clock leaf may take two sinks over 24, so each new flop is
+       clocked by the nearest leaf.
+     - R20 run C; sign-off ``clocks``
 
 The cases worked through without a fault: a status transfer in the cycle
 of the fourth byte (both values from the new word) and in the next cycle

@@ -27,11 +27,15 @@ export ECO1_WIRE_FF_PER_UM ?= 0.20
 
 ECO1_SOURCES = $(wildcard rtl/*.sv tb/*.sv tb/*.svh model/*.py tests/cases/*.hex tests/cases/*.sv)
 ECO1_SCRIPTS = eco/script.py eco/netlist.py eco/cone_copy.py eco/place_cells.py eco/hookup.py eco/changes.py \
-               eco/spef_without.py eco/repair_hold.tcl eco/refill.tcl eco/wires.py eco/route_changed.py \
-               eco/route_changed.tcl
+               eco/spef_without.py eco/repair_hold.tcl eco/refill.tcl
+ECO1_ROUTE_SCRIPTS = eco/script.py eco/wires.py eco/route_rounds.py eco/route_changed.py eco/route_changed.tcl \
+               eco/check_routes.tcl
+ECO1_ROUTE_WORK = $(ECO1_DIR)/route
+# Rounds of route and rule check before the route stage gives up
+export ECO1_ROUTE_ROUNDS ?= 10
 ODB_PY       = openroad -python -no_init -threads $(NUM_THREADS) -exit
 
-.PHONY: eco1 eco1-src eco1-synth eco1-patch eco1-frozen eco1-close eco1-final eco1-views eco1-signoff
+.PHONY: eco1 eco1-src eco1-synth eco1-patch eco1-route eco1-frozen eco1-close eco1-final eco1-views eco1-signoff
 
 eco1: eco1-final
 
@@ -59,7 +63,7 @@ eco1-synth: eco1-src
 	    SYNTH_REPORT_DIR=$(ECO1_DIR)/synth yosys -q -l $(ECO1_DIR)/synth/yosys.log -c flow/synth.tcl'
 
 # ----------------------------------------------------------------------------
-# Patch, placement, hold before routing, and the route of the changed nets
+# Patch, placement and hold before routing
 # ----------------------------------------------------------------------------
 
 ECO1_STEP = IN_DB=$(1) OUT_DB=$(2)
@@ -69,7 +73,7 @@ eco1-patch: eco1-synth final eco
 	  --in "$(FINAL_DB) $(ECO1_NETLIST) $(REPORT_DIR)/scan_chains.tsv $(ECO_SPEF)_SS.spef $(ECO_SPEF)_FF.spef \
 	        $(FUNC_SDC) $(SHIFT_SDC) $(ECO1_SCRIPTS) flow/layout_settings.tcl flow/clock_tools.tcl" \
 	  --vars "$(BACKEND_VARS) LIBS_SLOW LIBS_TYPICAL SIGNAL_LAYERS ROUTE_THREADS ECO1_HOLD_MARGIN_PS ECO1_WIRE_FF_PER_UM" \
-	  --out "$(ECO1_ROUTED_DB) $(ECO1_CHAINS) $(ECO1_WORK)/changed.txt" -- \
+	  --out "$(ECO1_WORK)/7_filled.odb $(ECO1_CHAINS) $(ECO1_WORK)/changed.txt" -- \
 	  bash -c 'set -e; rm -rf $(ECO1_WORK); mkdir -p $(ECO1_WORK); W=$(ECO1_WORK); \
 	    IN_DB=$(FINAL_DB) OUT_DB=$$W/1_cones.odb ECO_NETLIST=$(ECO1_NETLIST) ECO_SCOPE=u_ring_node. \
 	      ECO_PREFIX=eco1_ ECO_REPORT=$(ECO1_REPORT) ECO_LIBS="$$ECO1_LIBS" $(ODB_PY) eco/cone_copy.py; \
@@ -90,19 +94,31 @@ eco1-patch: eco1-synth final eco
 	    IN_DB=$$W/5_hold_shift.odb OUT_DB=$$W/6_buffers.odb ECO_REPORT=$(ECO1_REPORT) $(ODB_PY) eco/place_cells.py; \
 	    IN_DB=$$W/6_buffers.odb OUT_DB=$$W/7_filled.odb $(OPENROAD) eco/refill.tcl; \
 	    START_DB=$(FINAL_DB) IN_DB=$$W/7_filled.odb NETS_OUT=$$W/changed.txt PINS_OUT=$$W/endpoints_final.txt \
-	      $(ODB_PY) eco/changes.py; \
-	    IN_DB=$$W/7_filled.odb OUT_DB=$(ECO1_ROUTED_DB) CHANGED_NETS=$$W/changed.txt ECO_WORK=$$W \
-	      openroad -python -no_init -threads $(ROUTE_THREADS) -exit eco/route_changed.py'
+	      $(ODB_PY) eco/changes.py'
+
+# Route of the changed nets with every other wire held, in rounds of route
+# and rule check (eco/route_rounds.py)
+eco1-route: eco1-patch
+	@$(STAGE) eco1_route \
+	  --in "$(FINAL_DB) $(ECO1_WORK)/7_filled.odb $(ECO1_WORK)/changed.txt $(ECO1_REPORT) $(ECO1_ROUTE_SCRIPTS) \
+	        flow/layout_settings.tcl" \
+	  --vars "$(BACKEND_VARS) SIGNAL_LAYERS ROUTE_THREADS ECO1_ROUTE_ROUNDS" \
+	  --out "$(ECO1_ROUTED_DB) $(ECO1_ROUTE_WORK)/rerouted.txt $(ECO1_ROUTE_WORK)/route_rounds.rpt" -- \
+	  bash -c 'set -e; rm -rf $(ECO1_ROUTE_WORK); mkdir -p $(ECO1_ROUTE_WORK); \
+	    START_DB=$(FINAL_DB) IN_DB=$(ECO1_WORK)/7_filled.odb OUT_DB=$(ECO1_ROUTED_DB) \
+	      CHANGED_NETS=$(ECO1_WORK)/changed.txt ECO_REPORT=$(ECO1_REPORT) ECO_WORK=$(ECO1_ROUTE_WORK) \
+	      ROUTE_ROUNDS=$(ECO1_ROUTE_ROUNDS) \
+	      python3 eco/route_rounds.py'
 
 # The frozen table of the ECO's sign-off follows from the patch. The stage
 # checks that no unchanged net was rerouted and fails when the committed
 # table differs from the one that it writes.
-eco1-frozen: eco1-patch
+eco1-frozen: eco1-route
 	@$(STAGE) eco1_frozen \
-	  --in "$(FINAL_DB) $(ECO1_ROUTED_DB) $(ECO1_REPORT) $(ECO1_WORK)/changed.txt eco/frozen_table.py eco/script.py" --vars "" \
-	  --out "$(ECO1_WORK)/frozen.toml" -- \
+	  --in "$(FINAL_DB) $(ECO1_ROUTED_DB) $(ECO1_REPORT) $(ECO1_ROUTE_WORK)/rerouted.txt eco/frozen_table.py eco/script.py" \
+	  --vars "" --out "$(ECO1_WORK)/frozen.toml" -- \
 	  bash -c 'START_DB=$(FINAL_DB) IN_DB=$(ECO1_ROUTED_DB) ECO_REPORT=$(ECO1_REPORT) \
-	    CHANGED_NETS=$(ECO1_WORK)/changed.txt OUT_TOML=$(ECO1_WORK)/frozen.toml ECO_WORK=$(ECO1_WORK) \
+	    CHANGED_NETS=$(ECO1_ROUTE_WORK)/rerouted.txt OUT_TOML=$(ECO1_WORK)/frozen.toml ECO_WORK=$(ECO1_WORK) \
 	    $(ODB_PY) eco/frozen_table.py'
 	@cmp -s $(ECO1_WORK)/frozen.toml $(ECO1_FROZEN) || \
 	  { echo "eco1: $(ECO1_FROZEN) differs from the patch's $(ECO1_WORK)/frozen.toml"; exit 1; }

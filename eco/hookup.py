@@ -16,6 +16,12 @@ from script import fail, setting  # noqa: E402
 
 DOMAIN      = "clk_ring"
 LEAF_LIMIT  = 24
+# Every clk_ring leaf of release 1.0 but one drives 24 sinks, and that one
+# lies at the domain's edge, up to 50 um from the new flops: on it the far
+# flops' clock slew read 64 ps at TT against 60 ps (R20). A clock leaf may
+# take CLOCK_EXTRA sinks over the limit, so each new flop is clocked by
+# the leaf nearest it.
+CLOCK_EXTRA = 2
 
 in_db       = setting("IN_DB")
 out_db      = setting("OUT_DB")
@@ -106,7 +112,7 @@ def leaves(pin):
     return list(nets.values())
 
 
-def hook(pin):
+def hook(pin, limit):
     choices = []
     candidates = leaves(pin)
     for inst in order:
@@ -115,7 +121,7 @@ def hook(pin):
                                                         for t in net.getITerms() if t.isInputSignal()))
         for net in ranked:
             loads = sum(1 for t in net.getITerms() if t.isInputSignal())
-            if loads < LEAF_LIMIT:
+            if loads < limit:
                 inst.findITerm(pin).connect(net)
                 choices.append((inst.getName(), net.getName(), loads + 1))
                 break
@@ -124,8 +130,8 @@ def hook(pin):
     return choices
 
 
-clock_choices = hook("CLK")
-enable_choices = hook("SE")
+clock_choices = hook("CLK", LEAF_LIMIT + CLOCK_EXTRA)
+enable_choices = hook("SE", LEAF_LIMIT)
 
 # ----------------------------------------------------------------------------
 # Chain table

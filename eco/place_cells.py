@@ -15,7 +15,7 @@ import wires  # noqa: E402
 
 
 FILLER_PREFIXES = ("FILLER", "DECAP")
-SEARCH_ROWS     = 40
+SEARCH_ROWS     = 100
 
 in_db       = setting("IN_DB")
 out_db      = setting("OUT_DB")
@@ -58,7 +58,10 @@ for index in occupants:
 
 unplaced = [inst for inst in block.getInsts() if not inst.isPlaced()]
 if not unplaced:
-    fail("no unplaced cell in the database")
+    # The hold repair before routing may add no buffer
+    odb.write_db(db, out_db)
+    print("place_cells: no unplaced cell, database written unchanged")
+    sys.exit(0)
 
 
 def target(inst):
@@ -115,9 +118,24 @@ for inst in unplaced:
     x, y = point[0], point[1]
     region = [x if region[0] is None else min(region[0], x), y if region[1] is None else min(region[1], y),
               x if region[2] is None else max(region[2], x), y if region[3] is None else max(region[3], y)]
-margin = 40 * site_width
+# Held shapes are gathered as far as the search for a site reaches
+margin = SEARCH_ROWS * row_height + 40 * site_width
 held_m2 = {}
 via_m2 = {}
+# Held shapes on M1 and M2, by layer and bin, for the clearance of the new
+# cell's own pin and obstruction shapes: segments, vias and patches
+held_low = {"M1": {}, "M2": {}}
+via_low = {}
+
+
+def hold_low(layer, rect):
+    bins = held_low[layer]
+    for bx in range(rect[0] // BIN, rect[2] // BIN + 1):
+        for by in range(rect[1] // BIN, rect[3] // BIN + 1):
+            bins.setdefault((bx, by), []).append(rect)
+
+
+near_nets = set()
 for net in block.getNets():
     wire = net.getWire()
     if wire is None or net.getId() in new_nets or region[0] is None:
@@ -136,22 +154,104 @@ for net in block.getNets():
     if not xs or max(xs) < region[0] - margin or min(xs) > region[2] + margin \
             or max(ys) < region[1] - margin or min(ys) > region[3] + margin:
         continue
+    near_nets.add(net.getName())
     for item in wires.path_shapes(wire):
         if item.isVia():
             via = item.getTechVia() or item.getVia()
             x, y = item.getViaXY()
+            if via.getName() not in via_low:
+                via_low[via.getName()] = [(b.getTechLayer().getName(), b.xMin(), b.yMin(), b.xMax(), b.yMax())
+                                          for b in via.getBoxes() if b.getTechLayer() is not None
+                                          and b.getTechLayer().getName() in held_low]
+            for layer, x0, y0, x1, y1 in via_low[via.getName()]:
+                hold_low(layer, (x + x0, y + y0, x + x1, y + y1))
             if via.getName() not in via_m2:
                 via_m2[via.getName()] = [(b.xMin(), b.yMin(), b.xMax(), b.yMax()) for b in via.getBoxes()
                                          if b.getTechLayer() is not None and b.getTechLayer().getName() == "M2"]
             rects = [(x + x0, y + y0, x + x1, y + y1) for x0, y0, x1, y1 in via_m2[via.getName()]]
         elif item.getTechLayer() == m2:
             rects = [(item.xMin(), item.yMin(), item.xMax(), item.yMax())]
+            hold_low("M2", rects[0])
         else:
+            if item.getTechLayer().getName() in held_low:
+                hold_low(item.getTechLayer().getName(), (item.xMin(), item.yMin(), item.xMax(), item.yMax()))
             continue
         for rect in rects:
             for bx in range(rect[0] // BIN, rect[2] // BIN + 1):
                 for by in range(rect[1] // BIN, rect[3] // BIN + 1):
                     held_m2.setdefault((bx, by), []).append(rect)
+
+
+# Patches (RECT) of the held wires, read from a DEF of the database
+patch_def = out_db + ".patches.def"
+odb.write_def(block, patch_def)
+for name, patches in wires.def_net_rects(patch_def, near_nets).items():
+    for layer, x, y, dx1, dy1, dx2, dy2 in patches:
+        if layer in held_low:
+            hold_low(layer, (x + dx1, y + dy1, x + dx2, y + dy2))
+os.remove(patch_def)
+
+# Clearance of a new cell's M1 and M2 shapes from held shapes, in DBU:
+# side spacing across the layer's direction, end-of-line spacing along it,
+# and corner to corner in both directions. A new cell whose pin lies under a held wire shorts
+# to it, and no route of the changed nets can mend that (run record R20).
+SIDE_CLEAR   = 18
+END_CLEAR    = 40
+CORNER_CLEAR = 20
+VERTICAL     = {"M1": True, "M2": False}
+
+
+def too_close(layer, a, b):
+    dx = max(0, max(a[0], b[0]) - min(a[2], b[2]))
+    dy = max(0, max(a[1], b[1]) - min(a[3], b[3]))
+    along, across = (dy, dx) if VERTICAL[layer] else (dx, dy)
+    if along == 0 and across == 0:
+        return True
+    if across == 0:
+        return along < END_CLEAR
+    if along == 0:
+        return across < SIDE_CLEAR
+    # the router's corner rule is a square window, not a distance (R20)
+    return along < CORNER_CLEAR and across < CORNER_CLEAR
+
+
+def master_low_shapes(master):
+    shapes = []
+    for mterm in master.getMTerms():
+        if mterm.getSigType() in ("POWER", "GROUND"):
+            continue
+        for mpin in mterm.getMPins():
+            for geometry in mpin.getGeometry():
+                layer = geometry.getTechLayer()
+                if layer is not None and layer.getName() in held_low:
+                    shapes.append((layer.getName(), geometry.xMin(), geometry.yMin(),
+                                   geometry.xMax(), geometry.yMax()))
+    for obstruction in master.getObstructions():
+        layer = obstruction.getTechLayer()
+        if layer is not None and layer.getName() in held_low:
+            shapes.append((layer.getName(), obstruction.xMin(), obstruction.yMin(),
+                           obstruction.xMax(), obstruction.yMax()))
+    return shapes
+
+
+low_shapes = {}
+
+
+def clear_of_held(master, x, y, orient):
+    if master.getName() not in low_shapes:
+        low_shapes[master.getName()] = master_low_shapes(master)
+    height = master.getHeight()
+    reach = END_CLEAR
+    for layer, x0, y0, x1, y1 in low_shapes[master.getName()]:
+        if orient == "MX":
+            y0, y1 = height - y1, height - y0
+        shape = (x + x0, y + y0, x + x1, y + y1)
+        for bx in range((shape[0] - reach) // BIN, (shape[2] + reach) // BIN + 1):
+            for by in range((shape[1] - reach) // BIN, (shape[3] + reach) // BIN + 1):
+                for rect in held_low[layer].get((bx, by), ()):
+                    if too_close(layer, shape, rect):
+                        return False
+    return True
 
 
 def crossing_free(x, y):
@@ -220,7 +320,8 @@ def windows(index, master, x_target):
     for distance, x in sorted(candidates):
         if distance > SEARCH_ROWS * row_height:
             break
-        if accessible(master, x, row_y[index], row.getOrient()):
+        if accessible(master, x, row_y[index], row.getOrient()) and \
+                clear_of_held(master, x, row_y[index], row.getOrient()):
             return distance, x
     return None
 

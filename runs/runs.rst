@@ -44,4 +44,8 @@ Run  Change                              Stage       WNS    TNS      Hold  Overf
 31   release 1.1 ECO, held-wire route    eco1        +27.5  0        +4.3  -         0    -           R18
 32   release 1.1 sign-off                signoff     +27.5  0        +4.3  -         69   11,862      R18
 33   two copies timed flat at FF         sta         -      -        +4.3  -         -    -           R19
+34   ECO route rounds, obstructions      eco1 route  -      -        -     -         9    -           R20
+35   ECO rounds, fixed wires by faults   signoff     +27.5  0        +4.3  -         1    -           R20
+36   release 1.1, clock hookup, run C    signoff     +27.5  0        +4.3  -         0    -           R20
+37   make signoff, clean checkout        route       -      -        -     -         -    -           R21
 ===  ==================================  ==========  =====  =======  ====  ========  ===  ==========  ======

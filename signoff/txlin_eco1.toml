@@ -86,21 +86,22 @@ load_ff = 5
 # ----------------------------------------------------------------------------
 
 # The route of the changed nets moves no other wire: every rerouted net is
-# one whose pins the patch changed (362, eco1 stage) or a net swept with
-# its gates (93).
+# one whose pins the patch changed (369, eco1_patch stage, among them the
+# nine clk_ring leaves that take the new flops) or a net swept with its
+# gates (93).
 [[goal]]
 figure = "nets_rerouted"
-max    = 455
+max    = 462
 
 [[goal]]
 figure = "cells_moved"
 max    = 0
 
-# 165 copied gates, 11 registers and 1 hold buffer; 93 swept gates. The
+# 165 copied gates and 11 registers, no hold buffer; 93 swept gates. The
 # check does not count filler.
 [[goal]]
 figure = "cells_added"
-max    = 177
+max    = 176
 
 [[goal]]
 figure = "cells_removed"

@@ -21,15 +21,15 @@ routed database of release 1.0, which `make signoff` still rebuilds.
 | Release | Change | Commit | Runs | Verdict |
 |---|---|---|---|---|
 | 1.0 | first release | `b357a94` (flow of `1cc632d`) | R14, R15, R16 | SIGNOFF PASS, also with `--release` (R14); rebuilt with SIGNOFF PASS by R15 and R16 |
-| 1.1 | KNOT_SLOPE returns the slope held at the last KNOT_BASE command, so the pair read is coherent (interface description, section 3) | this README's commit | R17, R18 | not signed off: SIGNOFF FAIL on routing, drc and lvs of the ECO's route (R18), listed in `signoff/pending` |
+| 1.1 | KNOT_SLOPE returns the slope held at the last KNOT_BASE command, so the pair read is coherent (interface description, section 3) | this README's commit | R17, R18, R20 | SIGNOFF PASS with `--release` on the ECO configuration (R20, run C): 30 checks pass, none open |
 
 ## Targets and results
 
-Release 1.1 is not signed off, so the table below is still that of
-release 1.0. Its sign-off run (R18) reads the same setup (+27.48 ps),
-hold (+4.285 ps), static drop (2.163%) and power (144.45 mW), with
-9,410.08 um2 of cells and 70,057 placed cells. The targets of the ECO
-itself are in the section on release 1.1 below.
+The table below is that of release 1.0. Release 1.1's sign-off run on
+its own database (R20, run C) reads the same setup (+27.48 ps) and hold
+(+4.285 ps), static drop (2.163%), power (144.44 mW) and cell area
+(9,410 um2), with 398,102 um of wire. The targets of the ECO itself are
+in the section on release 1.1 below.
 
 The figures below come from the RTL and flow of this README's commit
 (the frozen RTL with the one change of R10; the flow and constraint files
@@ -107,6 +107,15 @@ violation; the four items left open by R13, each at its cause:
 - hold, repaired in each sign-off mode, and an ECO stage that swaps
   threshold flavours on extracted parasitics (three buffers in R14).
 
+Also closed: release 1.1 as an ECO with new cells, routing only the
+changed nets (R20): sign-off passes with `--release` on the ECO
+configuration, every rerouted net is one whose pins changed, and no
+other wire moved. R18's shorts came from a new flop's M2 pin bar placed
+under a held wire, and its corner spacings from the router not checking
+new wires against held special wires; the placement now keeps new
+cells clear of held shapes, and the route runs in rounds checked by the
+router's own rule check, with held nets near each fault as fixed wires.
+
 Also closed: the hold margin of a flat top. Two copies at the lane
 pitch, timed flat at FF on the hand-off netlist and SPEF, read the
 block's own worst hold, +4.285 ps in both modes, with no endpoint moving
@@ -117,19 +126,23 @@ loaded; one corner at a time, as sign-off times it, both modes read
 
 Open:
 
-- Release 1.1 is not signed off (R18). The ECO flow works up to the
-  route: the patch is proved (equiv and rtl pass), the bench and gate
-  simulation pass, timing and power are those of release 1.0, and the
-  route of only the 362 changed nets, with every other wire held, takes
-  4.7 minutes and moves no other wire. But the router does not keep
-  clear of the held wires everywhere: sign-off finds 2 shorts and 67
-  corner spacing faults in `routing`, 34 in `drc` and 1 short in `lvs`,
-  all between a changed and a held net, while the router reported none.
-  Holding the nearby shapes as obstructions as well left the router at
-  14 violations. This is the third method for an ECO with new cells
-  (whole-die reroute in R13 and R15, held wiring in R17 and R18); each
-  has missed, so the item stays open with these figures and cause. The
-  release flow's ECO stage still repairs hold by threshold swaps only.
+- `make signoff` from a clean checkout with release 1.1 included has not
+  been run to the end. The attempt of R21 stopped after 1 h 40 min, when
+  the kernel's memory limit ended release 1.0's detailed router (31 GiB)
+  while route sessions of the ECO (up to 17 GiB) ran beside it. The run
+  needs the machine to itself for about 3 h 40 min plus the ECO.
+- Release 1.1's ECO misses its time targets: the route stage took
+  28.8 min (three rounds of route and rule check, the later two holding
+  1,600 to 1,700 nets as fixed wires at about 17 GiB) against 5 min, and
+  the whole ECO 40 min against 20 (R20, run C). The rounds are needed
+  because the router does not check new wires against held special
+  wires. A trial that held all 7,797 nets with a pin near the patch as
+  regular wires from the first round reached 18.7 GiB in its first pass
+  and was stopped (R20).
+- The database after global route of R21 differs in bytes from R16's
+  build (the order of one list of object ids) while the stages before
+  it are identical; whether global route repeats exactly under load was
+  not looked into.
 - The clk_core insertion at SS (317.7 ps against 350 ps) moves by one
   BUFx2 when the branch match lands just outside its 10 ps tolerance
   (R15 record); its worst pin is a RAM read clock.
@@ -155,25 +168,43 @@ clean checkout of commit `b357a94` rebuilt the same block and passed
 
 `make eco1` applies `eco/knot_pair.patch` to a copy of the RTL, model
 and bench, synthesizes it with the release's script, and runs the ECO
-stages of `eco/eco1.mk` on release 1.0's final database (R18):
+stages of `eco/eco1.mk` on release 1.0's final database: cone copy with
+proved reuse, placement on filler sites clear of the held wires, hookup
+into chain 15 and the nearest clk_ring and scan enable leaves, hold
+before routing, the route of the changed nets in rounds (below), and the
+release's own extraction, threshold swaps, timing and GDS. The figures
+come from run C of R20 (`runs/r20_eco_route_rounds.rst`) and its sign-off
+runs, on the ECO scripts of this README's commit.
 
-| Target of release 1.1 | Goal | Measured (R18) |
+| Target of release 1.1 | Goal | Measured (R20, run C) |
 |---|---|---|
-| sign-off of `signoff/txlin_eco1.toml` | SIGNOFF PASS | FAIL: routing, drc, lvs (route faults); 24 checks pass |
+| `signoff run signoff/txlin_eco1.toml --release` | SIGNOFF PASS | SIGNOFF PASS, 30 checks pass, none open; `--record` wrote its row of `runs/signoff.csv` |
 | `equiv`, `rtl` on the patched design | pass | pass |
-| new bench run `knot_pair` | fails on 1.0, passes on 1.1 and the netlist | 98 errors on 1.0; passes on 1.1 RTL and in `gatesim` |
+| new bench run `knot_pair` | fails on 1.0, passes on 1.1 and the netlist | 98 errors on 1.0 (R18); passes on 1.1 RTL and in `gatesim` |
 | mutants on the patched design | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 |
-| nets rerouted | the nets whose pins changed | 455 in sign-off's `frozen` (362 routed, 93 swept); no other net's wire moved |
-| route step, 12 threads | under 5 min | 4.7 min (282 s), beside a sign-off run |
-| whole ECO, patch to GDS | under 20 min | 21 min 11 s, beside a sign-off run |
-| cells (`frozen`) | | 177 added, 93 removed, 0 moved; and 278 filler cells added, 192 removed |
+| nets rerouted | the nets whose pins changed | 462 in sign-off's `frozen`: the 369 changed nets (9 of them clk_ring leaves that take a new flop) and 93 swept with their gates; no other net's wire moved |
+| route step, 12 threads | under 5 min | missed: 28.8 min, three rounds of route and check |
+| whole ECO, patch to GDS | under 20 min | missed: 40 min 4 s |
+| cells (`frozen`) | | 176 added, 93 removed, 0 moved; and 277 filler cells added, 191 removed |
 | scan chains | within 5%, no new lockup | 534 to 545 flops (2.06%), none added |
-| scan shift, four-state | no mismatch, no unknown | 0 of 8,555 flops, 0 |
+| own checks, `check-views` | pass | all pass: scan shift 0 mismatches over 8,555 flops, four-state 0, clock trees 51.34 ps, branch offset 8.64 ps, hold cells 4.25%, idle power 9.73%, SLVT 1.77%, utilization 55.6%; `check-views` 1.92 ps against 5 ps |
 | setup, hold | 0 | +27.48 ps (func SS), +4.285 ps (FF) |
+| `make signoff` from a clean checkout, both releases | SIGNOFF PASS for both | not run to the end (R21, stopped by the memory limit) |
 
-Not run on release 1.1: `signoff run --release`, the own checks other
-than scan shift and four-state, the views check, and `make signoff` from
-a clean checkout with the ECO included.
+The route of the changed nets holds every other net as special wires in
+a scratch session read from DEF. The router avoids those wires but its
+rule checks do not test new wires against them, so R18's single route
+left 67 corner spacings and 2 shorts that only sign-off saw; the shorts
+came from a new flop's own M2 pin bar placed under a held wire. Now the
+placement keeps every new cell's M1 and M2 shapes clear of held shapes,
+and after each route round the router's rule check runs over the
+patch's area on the spliced database, where every net is regular again.
+Each fault (a marker that release 1.0 does not have, between a routed
+net or new cell and another net) sends its routed nets into the next
+round, in which the held nets near earlier faults stay regular nets
+with `FIXED` wires, which the router then sees and leaves in place; the
+stage checks that those wires did not move. Run C ended after three
+rounds (68, 3 and 0 faults) with no held net rerouted.
 
 ## RTL freeze
 
@@ -217,7 +248,7 @@ The test command is `make ci`.
 | `make final` | clock tree, global and detailed routing, fill, the ECO stage and GDS |
 | `make views` | hand-off views: GDS, abstract LEF, netlist, SPEF, and Liberty and SDC per mode and corner |
 | `make timing-modes` | the flow's timing view of each mode at SS, TT and FF on the final database |
-| `make eco1` | release 1.1: the patched sources, their synthesis, the ECO on release 1.0's final database, close and GDS |
+| `make eco1` | release 1.1: the patched sources, their synthesis, the ECO on release 1.0's final database (`make eco1-route` stops after the route rounds), close and GDS |
 | `make eco1-views`, `make eco1-signoff` | release 1.1's hand-off views; its sign-off run, own checks and views check |
 | `make flat-top-hold` | hold of two copies timed flat at FF against the block alone |
 | `make signoff` | every result from a clean checkout to GDS, then `signoff run`, the own checks and `check-views`, for release 1.0 and then release 1.1 |
@@ -240,4 +271,6 @@ upper bounds for an idle machine.
 The route needs about 32 GiB: run nothing large beside it. On the
 machine of R16 the same run took 3 h 40 min (detailed route 1 h 49 min).
 `make signoff` now goes on into release 1.1 (`make eco1-signoff`); that
-whole sequence has not yet been run from a clean checkout.
+whole sequence has not yet been run from a clean checkout: R21 stopped in
+release 1.0's detailed route when ECO route sessions beside it used the
+memory that the router needs.

@@ -53,7 +53,6 @@ What it shows
 The detailed route of release 1.0 peaks at about 31 GiB (R15, R16) and
 this machine has 47 GiB. A route session of the ECO that holds about
 1,600 nets as regular nets takes about 17 GiB (R20). The two cannot run
-together. A clean-checkout ``make signoff`` has to run alone, about
-3 h 40 min for release 1.0 on this machine plus the ECO and its
-sign-off, so it has to start at the beginning of a session with nothing
-large beside it.
+together. A clean-checkout ``make signoff`` has to run alone: about
+3 h 40 min for release 1.0 on this machine, then the ECO (about 40 min)
+and its sign-off, with nothing large beside it.

@@ -178,7 +178,7 @@ runs, on the ECO scripts of this README's commit.
 
 | Target of release 1.1 | Goal | Measured (R20, run C) |
 |---|---|---|
-| `signoff run signoff/txlin_eco1.toml --release` | SIGNOFF PASS | SIGNOFF PASS, 30 checks pass, none open; `--record` wrote its row of `runs/signoff.csv` |
+| `signoff run signoff/txlin_eco1.toml --release` | SIGNOFF PASS | SIGNOFF PASS, 30 checks pass, none open; a separate `--record` run (SIGNOFF PASS, 29 checks) wrote its rows of `runs/signoff.csv` |
 | `equiv`, `rtl` on the patched design | pass | pass |
 | new bench run `knot_pair` | fails on 1.0, passes on 1.1 and the netlist | 98 errors on 1.0 (R18); passes on 1.1 RTL and in `gatesim` |
 | mutants on the patched design | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 |

@@ -262,7 +262,17 @@ File                            SHA-256
 ``eco1/views/txlin.lef``        ``bd24f7db59fad69f5de2589ed0899bb543f5a1e3c07b13b3c010d342dcba1487``
 ==============================  ================================================================
 
+A second run of the ECO stages from a fresh clone of commit
+``439348a``, with release 1.0's build folder copied in (every release
+1.0 stage up to date), ran ``make eco1-final``, beside a CI run for
+its first 20 minutes: the same route rounds (68, 3 and 0
+faults, the same router passes), the same 369 rerouted nets, and a
+routed database with the same SHA-256 (``9d167315...``) as run C, after
+1,727 s of route in run C and 2,139 s in the rerun. Its patched netlist
+differs from run C's only in the source paths of Yosys's ``src``
+attributes (the build folder was reached by another path); the patched
+database before the route is the same file.
+
 Not run: ``make signoff`` from a clean checkout with the ECO (R21 was
-stopped), a second run of the ECO stages from a fresh clone to show
-that they repeat byte for byte (R18's did), and the mutant and bench
-runs beyond those that sign-off makes.
+stopped), and the mutant and bench runs beyond those that sign-off
+makes.

@@ -268,7 +268,9 @@ A second run of the ECO stages from a fresh clone of commit
 its first 20 minutes: the same route rounds (68, 3 and 0
 faults, the same router passes), the same 369 rerouted nets, and a
 routed database with the same SHA-256 (``9d167315...``) as run C, after
-1,727 s of route in run C and 2,139 s in the rerun. Its patched netlist
+1,727 s of route in run C and 2,139 s in the rerun. Its close and final
+stages then wrote the same final database and DEF (``1b1ec739...``) as
+run C. Its patched netlist
 differs from run C's only in the source paths of Yosys's ``src``
 attributes (the build folder was reached by another path); the patched
 database before the route is the same file.

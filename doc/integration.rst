@@ -188,8 +188,10 @@ therefore needs no hold margin beyond the block's own figure.
 ========
 
 Each domain has its own active-low reset, which is synchronized inside the
-block. The resets may be asserted alone, together and in any order, and
-each must be held low for at least the length below.
+block. The resets may be asserted alone, together and in any order. They
+are applied synchronously, so each must stay low for at least the length
+below while its own clock and the other two functional clocks run at their
+rated frequencies, and at power-up none is released before its clock runs.
 
 ==============  =======
 Reset           Minimum
@@ -200,8 +202,9 @@ Reset           Minimum
 ==============  =======
 
 After a core reset, ``dac_valid`` stays low until the ring has refilled the
-core's configuration, and no trigger is sent for the capture hold-off of
-2,048 core cycles. The effect of each reset is described in the
+core's configuration, within 200 ns of the reset's end, or of the ring
+reset's end if that is later. No trigger is sent for the capture hold-off
+of 2,048 core cycles. The effect of each reset is described in the
 specification (TXLIN transmit linearizer: specification, section 5.2).
 
 A lane is idled by holding ``sym_idle`` high. The root clock gate closes
@@ -228,8 +231,11 @@ The adaptation loop relies on the monitor ADC as follows:
 - ``mon_temp[9:6]`` selects the entry of the temperature table.
 
 A strobe later than 64 cycles is still paired while the record has waited
-less than 96 monitor cycles. After that the record is discarded, and a
-strobe with no record is discarded after 16 cycles.
+less than 96 monitor cycles. After that the record is discarded and the
+next trigger can follow at once, so a strobe later still, like a strobe
+with no trigger, is paired with a later record, and each later record can
+stay paired with the previous trigger's strobe until a block's broadcast or
+a monitor reset.
 
 8 Management ring
 =================

@@ -8,34 +8,34 @@ TXLIN transmit linearizer: interface
 Every port is listed below. Inputs and outputs are timed to the clock
 named beside them, with the budgets of the specification's port limits.
 
-==================  ===  =====  =========  ================================================================
-Port                Dir  Width  Clock      Function
-==================  ===  =====  =========  ================================================================
-clk_core            in   1      (clock)    core clock, 1,106.77 MHz
-rst_core_n          in   1      async      core reset, active low, at least 40 ns
-sym_data            in   48     clk_core   24 symbols, sample i in bits 2i+1:2i, level index 0 to 3
-sym_valid           in   1      clk_core   symbols valid
-sym_idle            in   1      clk_core   lane idle; symbols are taken as invalid
-dac_code            out  192    clk_core   24 codes, sample i in bits 8i+7:8i; 0 while dac_valid is low
-dac_valid           out  1      clk_core   codes valid
-clk_mon             in   1      (clock)    monitor clock, 250 MHz
-rst_mon_n           in   1      async      monitor reset, active low, at least 50 ns
-mon_code            in   12     clk_mon    ADC code of the sampled optical output, unsigned
-mon_temp            in   10     clk_mon    temperature code, unsigned
-mon_strobe          in   1      clk_mon    one cycle high: mon_code and mon_temp are valid
-adc_trigger         out  1      clk_core   high for 8 cycles or until a core reset clears it; the rising edge marks the sampled code
-clk_ring            in   1      (clock)    ring clock, 100 MHz
-rst_ring_n          in   1      async      ring reset, active low, at least 50 ns
-ring_in_data        in   8      clk_ring   frame byte from the previous node
-ring_in_frame       in   1      clk_ring   high for each byte of a frame
-ring_out_data       out  8      clk_ring   frame byte to the next node; 0 between frames
-ring_out_frame      out  1      clk_ring   high for each byte of a forwarded frame
-clk_shift           in   1      (clock)    scan shift clock, 100 MHz
-scan_mode           in   1      static     high in test: every register on clk_shift
-scan_en             in   1      clk_shift  high to shift; opens every clock gate
-scan_in             in   16     clk_shift  chain inputs
-scan_out            out  16     clk_shift  chain outputs
-==================  ===  =====  =========  ================================================================
+==================  ===  =====  ==========================  ================================================================
+Port                Dir  Width  Clock                       Function
+==================  ===  =====  ==========================  ================================================================
+clk_core            in   1      (clock)                     core clock, 1,106.77 MHz
+rst_core_n          in   1      async, sampled by clk_core  core reset, active low, at least 40 ns
+sym_data            in   48     clk_core                    24 symbols, sample i in bits 2i+1:2i, level index 0 to 3
+sym_valid           in   1      clk_core                    symbols valid
+sym_idle            in   1      clk_core                    lane idle; symbols are taken as invalid
+dac_code            out  192    clk_core                    24 codes, sample i in bits 8i+7:8i; 0 while dac_valid is low
+dac_valid           out  1      clk_core                    codes valid
+clk_mon             in   1      (clock)                     monitor clock, 250 MHz
+rst_mon_n           in   1      async, sampled by clk_mon   monitor reset, active low, at least 50 ns
+mon_code            in   12     clk_mon                     ADC code of the sampled optical output, unsigned
+mon_temp            in   10     clk_mon                     temperature code, unsigned
+mon_strobe          in   1      clk_mon                     one cycle high: mon_code and mon_temp are valid
+adc_trigger         out  1      clk_core                    high for 8 cycles or until a core reset clears it; the rising edge marks the sampled code
+clk_ring            in   1      (clock)                     ring clock, 100 MHz
+rst_ring_n          in   1      async, sampled by clk_ring  ring reset, active low, at least 50 ns
+ring_in_data        in   8      clk_ring                    frame byte from the previous node
+ring_in_frame       in   1      clk_ring                    high for each byte of a frame
+ring_out_data       out  8      clk_ring                    frame byte to the next node; 0 between frames
+ring_out_frame      out  1      clk_ring                    high for each byte of a forwarded frame
+clk_shift           in   1      (clock)                     scan shift clock, 100 MHz
+scan_mode           in   1      static                      high in test: every register on clk_shift
+scan_en             in   1      clk_shift                   high to shift; opens every clock gate
+scan_in             in   16     clk_shift                   chain inputs
+scan_out            out  16     clk_shift                   chain outputs
+==================  ===  =====  ==========================  ================================================================
 
 The sample that leaves first is sample 0, in the least significant bits
 of both buses. A symbol taken with ``sym_valid`` high and ``sym_idle`` low
@@ -127,9 +127,13 @@ Address    Name          Type  Bits    Reset       Function
 
 STATUS and KNOT_BASE are the engine's values as last transferred to the
 ring domain, at most 200 ns old. They read 0 after a ring reset until the
-first transfer. The temperature index is ``mon_temp[9:6]`` of the last
-strobe taken. The bias sent to the core is the TEMP_TABLE entry at the
-current temperature index.
+first transfer, which arrives within 200 ns of the reset's end. While the
+monitor domain is in reset they keep the last word transferred before it,
+until the first transfer after it, within 200 ns of its end. The
+temperature index is ``mon_temp[9:6]`` of the last strobe taken. The bias
+sent to the core is the TEMP_TABLE entry at the current temperature index.
+It reaches the core within 400 ns of the strobe that set the index, while
+no reset is applied.
 
 Every command taken at KNOT_BASE, read or write, replies with the base of
 the current status word and loads the slope of the same word into a held
@@ -171,6 +175,9 @@ record and strobe                                either order; they are paired w
 second strobe while one is held                  the new strobe replaces the held one
 strobe with no record for 16 monitor cycles      discarded
 record with no strobe for 96 monitor cycles      discarded and acknowledged; no update
+strobe after its record's time-out, or with no   paired with a later record, and each later record can stay paired
+trigger                                          with the previous trigger's strobe until a block's broadcast or a
+                                                 monitor reset
 strobe in the 80 monitor cycles after reset      ignored
 ring frame during a ring reset                   dropped if none of its bytes has left the node, else cut short
 ring frame beginning in the first cycle after    taken like any other frame

@@ -146,8 +146,8 @@ compared, also at the edge at which the copy is replaced. The copy arrives
 at least two monitor cycles before the write,
 and is replaced at least one monitor cycle after it, so every read during
 a broadcast returns either the old word (before the copy arrived) or the
-new one, and once a sample has read the new word it never reads the old one
-again.
+new one, and once any sample has read the new word, no sample reads the old
+one again.
 
 The default curve is the identity, with segment k at base 64k and slope
 64, so that s = v.
@@ -200,14 +200,18 @@ or rises at least 100 ps before a rising edge of the domain's clock, that
 edge and the next are the synchronizer's. On a fall the third edge is the
 first clearing edge, and until then the domain works on, so codes already in
 flight can leave with ``dac_valid`` high. On a rise the third edge is the
-first at which the domain's logic works. The reset ports are constrained
+first at which the domain's logic works. The reset ends at that edge, and
+cycle counts after a reset start with it. The reset ports are constrained
 only to 0.9 ns of delay, so on a netlist a change at least 1 ns before an
 edge of clk_mon or clk_ring is taken by that edge, while on clk_core the
 edge can be one cycle later than in the RTL. The minimum lengths below cover
 the synchronizer, the gate's
 latch and the clearing edge in the domain itself, and then the other side
 of each handshake that the reset cuts, which must see the request or
-acknowledge fall (three cycles of that side's clock).
+acknowledge fall (three cycles of that side's clock). These are cycles of
+running clocks, so each reset must stay low for its minimum length while its
+own clock and the other two functional clocks run at their rated
+frequencies, and at power-up none is released before its clock runs.
 
 ==============  =================================================  ===========================  =======
 Reset           Own domain                                         Slowest other side            Minimum
@@ -220,16 +224,18 @@ Reset           Own domain                                         Slowest other
 A core reset alone clears the valid pipeline, the DAC codes, the
 configuration-loaded flag, the knot bypass copy, the capture state and the
 trigger. ``dac_valid`` stays low until the next ring handshake has
-refilled the configuration copy. The capture unit sends no trigger for
+refilled the configuration copy, within 200 ns of the reset's end, or of the
+ring reset's end if that is later. The capture unit sends no trigger for
 2,048 core cycles after the reset ends (section 7.3).
 
 A monitor reset alone clears the engine: sums, block count, pairing
-registers, temperature index and table ready. It restores the default curve
-in the master
-copy, and four monitor cycles after the reset ends starts rewriting all 32
-words of every RAM. Table ready rises when the rewrite is complete, and
-until then every code is invalid. Strobes are ignored for 80 monitor
-cycles after the reset ends.
+registers, temperature index, table ready and its copy of the ring settings,
+which the next transfer restores within 200 ns of the reset's end. It
+restores the default curve in the master copy, and four monitor cycles after
+the reset ends starts rewriting all 32 words of every RAM. Table ready rises
+when the rewrite is complete, within 4 + 32 x 12 monitor cycles (1.55 us) of
+the reset's end while the core is out of reset, and until then every code is
+invalid. Strobes are ignored for 80 monitor cycles after the reset ends.
 
 A ring reset alone restores the register defaults, which reach the core
 and the engine within 200 ns of the reset's end, and clears the held knot
@@ -346,8 +352,9 @@ the 32 words, in order from word 0. For each segment,
    slope' = sat(slope - (F >>> step_slope)) to -1024..1023
 
 with E and F the segment's sums and the shifts from the ring's STEP
-register. The sums are cleared as their word is stepped. Each word is first
-passed to the knot bypass by handshake. At the first rising edge of clk_mon
+register. Each word is stepped just before it is passed to the knot bypass
+by handshake, with the shifts that the engine holds then, and its sums are
+cleared. At the first rising edge of clk_mon
 after the handshake completes, the broadcast register, which is clocked on
 the falling edge of clk_mon, offers the word to all 24 RAMs, and the next
 rising edge writes it. The next word is offered to the bypass no earlier
@@ -399,7 +406,9 @@ register map are given in the interface description.
 
 Configuration is sent to the core and the engine continuously, and status
 is received continuously. A register write takes effect in the core and
-the engine within 200 ns of the frame's last byte. Status and knot base
+the engine within 200 ns of the frame's last byte, unless a ring reset
+begins first. The write can then be lost, and the defaults take effect
+within 200 ns of the reset's end. Status and knot base
 readback are at most 200 ns older than the read. A command at KNOT_BASE
 also loads the slope of the same status word into a held slope register,
 which KNOT_SLOPE returns, so the two reads give one segment of one block

@@ -136,18 +136,16 @@ the mean clock arrival at the block's registers of that clock (section
 4.2), at each corner, and the timing models were made against the same
 constraints. The functional mode's budgets are given below.
 
-=====================================  =========  ======  ========  =====  =====
-Ports                                  Clock      Delay   Max       Min    Edge
-=====================================  =========  ======  ========  =====  =====
-``sym_data``, ``sym_valid``,           clk_core   input   360 ps    0      west
-``sym_idle``
-``dac_code``, ``dac_valid``            clk_core   output  450 ps    0      east
-``mon_code``, ``mon_temp``,            clk_mon    input   1.8 ns    0      south
-``mon_strobe``
-``adc_trigger``                        clk_core   output  400 ps    0      south
-``ring_in_data``, ``ring_in_frame``    clk_ring   input   5.0 ns    0      north
-``ring_out_data``, ``ring_out_frame``  clk_ring   output  5.0 ns    0      north
-=====================================  =========  ======  ========  =====  =====
+============================================  =========  ======  ========  =====  =====
+Ports                                         Clock      Delay   Max       Min    Edge
+============================================  =========  ======  ========  =====  =====
+``sym_data``, ``sym_valid``, ``sym_idle``     clk_core   input   360 ps    0      west
+``dac_code``, ``dac_valid``                   clk_core   output  450 ps    0      east
+``mon_code``, ``mon_temp``, ``mon_strobe``    clk_mon    input   1.8 ns    0      south
+``adc_trigger``                               clk_core   output  400 ps    0      south
+``ring_in_data``, ``ring_in_frame``           clk_ring   input   5.0 ns    0      north
+``ring_out_data``, ``ring_out_frame``         clk_ring   output  5.0 ns    0      north
+============================================  =========  ======  ========  =====  =====
 
 The resets and the scan ports have no clock in this mode. Their wires are
 bounded to 900 ps, with no hold check.

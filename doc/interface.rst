@@ -166,42 +166,41 @@ two reads can pair a base and a slope of different blocks.
 The outcome where two requests can meet on one address or resource is
 given below.
 
-===============================================  ==================================================================
-Case                                             Outcome
-===============================================  ==================================================================
-RAM read meeting the write of the same word      old or new word, never another; once the new word is read, the
-                                                 old one is not read again (knot bypass)
-record and strobe                                either order; they are paired when both are held
-second strobe while one is held                  the new strobe replaces the held one
-strobe with no record for 16 monitor cycles      discarded
-record with no strobe for 96 monitor cycles      discarded and acknowledged; no update
-strobe after its record's time-out, or with no   paired with a later record, and each later record can stay paired
-trigger                                          with the previous trigger's strobe until a block's broadcast or a
-                                                 monitor reset
-strobe in the 80 monitor cycles after reset      ignored
-ring frame during a ring reset                   dropped if none of its bytes has left the node, else cut short
-ring frame beginning in the first cycle after    taken like any other frame
-the ring reset ends
-symbols during a core reset                      taken as invalid from the first clearing edge; codes 0, dac_valid low
-register write during a transfer to the core     applied by the next transfer, within 200 ns
-configuration change in mid-traffic              at a cycle boundary; codes of the next 9 cycles may mix old and
-                                                 new coefficients
-transfer cut by the receiver's reset             taken again after the reset
-transfer cut by the sender's reset               delivered once or not at all
-trigger during a block's broadcast               none: the 32nd record is acknowledged after the broadcast
-trigger during the rewrite after a monitor       handled as usual; updates only the temperature, since every
-reset                                            code is invalid
-core reset during an adc_trigger pulse           the pulse ends at the clearing edge; one strobe or none, and the
-                                                 time-outs discard either outcome
-first trigger after a core reset                 not before 2,048 core cycles after the reset ends
-KNOT_BASE after a KNOT_SELECT write              the new segment from 400 ns after the write; before that, either
-                                                 segment
-KNOT_SLOPE after a KNOT_SELECT write             the slope held by the last KNOT_BASE command, so the new segment
-                                                 only through a KNOT_BASE command 400 ns or more after the write
-KNOT_BASE and KNOT_SLOPE read around a step      one block: the slope is held from the word whose base the
-of their word                                    KNOT_BASE command returned (release 1.0: can belong to different
-                                                 blocks)
-status transfer in the cycle of a KNOT_BASE      base and held slope both come from the new word if the transfer
-command                                          completes in the cycle of the fourth byte, both from the old word
-                                                 if it completes in the next cycle
-===============================================  ==================================================================
+=================================================================  ==================================================================
+Case                                                               Outcome
+=================================================================  ==================================================================
+RAM read meeting the write of the same word                        old or new word, never another; once the new word is read, the
+                                                                   old one is not read again (knot bypass)
+record and strobe                                                  either order; they are paired when both are held
+second strobe while one is held                                    the new strobe replaces the held one
+strobe with no record for 16 monitor cycles                        discarded
+record with no strobe for 96 monitor cycles                        discarded and acknowledged; no update
+strobe after its record's time-out, or with no trigger             paired with a later record, and each later record can stay paired
+                                                                   with the previous trigger's strobe until a block's broadcast or a
+                                                                   monitor reset
+strobe in the 80 monitor cycles after reset                        ignored
+ring frame during a ring reset                                     dropped if none of its bytes has left the node, else cut short
+ring frame beginning in the first cycle after the ring reset ends  taken like any other frame
+symbols during a core reset                                        taken as invalid from the first clearing edge; codes 0, dac_valid low
+register write during a transfer to the core                       applied by the next transfer, within 200 ns
+configuration change in mid-traffic                                at a cycle boundary; codes of the next 9 cycles may mix old and
+                                                                   new coefficients
+transfer cut by the receiver's reset                               taken again after the reset
+transfer cut by the sender's reset                                 delivered once or not at all
+trigger during a block's broadcast                                 none: the 32nd record is acknowledged after the broadcast
+trigger during the rewrite after a monitor reset                   handled as usual; updates only the temperature, since every code
+                                                                   is invalid
+core reset during an adc_trigger pulse                             the pulse ends at the clearing edge; one strobe or none, and the
+                                                                   time-outs discard either outcome
+first trigger after a core reset                                   not before 2,048 core cycles after the reset ends
+KNOT_BASE after a KNOT_SELECT write                                the new segment from 400 ns after the write; before that, either
+                                                                   segment
+KNOT_SLOPE after a KNOT_SELECT write                               the slope held by the last KNOT_BASE command, so the new segment
+                                                                   only through a KNOT_BASE command 400 ns or more after the write
+KNOT_BASE and KNOT_SLOPE read around a step of their word          one block: the slope is held from the word whose base the
+                                                                   KNOT_BASE command returned (release 1.0: can belong to different
+                                                                   blocks)
+status transfer in the cycle of a KNOT_BASE command                base and held slope both come from the new word if the transfer
+                                                                   completes in the cycle of the fourth byte, both from the old word
+                                                                   if it completes in the next cycle
+=================================================================  ==================================================================

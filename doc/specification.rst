@@ -377,7 +377,7 @@ trigger sent while the engine still holds a record loses its record (section
 -------------
 
 The integration notes (TXLIN transmit linearizer: integration notes, section
-4) bound the ADC's latency. The engine
+7) bound the ADC's latency. The engine
 discards what cannot be paired:
 
 =====================================  ==================  =========================================
